@@ -1,0 +1,188 @@
+.. ============================================================================
+.. design_review.rst: Vanikoro-BIN design review findings and coverage
+.. ============================================================================
+
+======================================
+Vanikoro-BIN Tile Binner Design Review
+======================================
+
+1 Review findings
+=================
+
+The plan of Vanikoro-BIN was reviewed before design work in three independent
+passes, each given only the requirements and the plan. The passes looked for
+faults in ordinary operation, in limits, errors and mode changes, and in the
+budgets. Nine faults were shown with a failing case, and the plan was fixed as
+Table 1 states. A status of planned means that the covering run has not been
+made yet.
+
+.. list-table:: Table 1. Findings of the Vanikoro-BIN design review
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - 1
+     - The last stream line has its AW accepted and one beat unsent when the
+       first flush line is ready. With the flush given priority on W, its beat
+       leaves as the stream line's second beat, and each later beat is one
+       place off with WLAST on the wrong beats.
+     - High
+     - Stream and flush are arbitrated per burst at AW. W beats follow the
+       order of the issued AWs through a queue of burst sources and do not
+       switch inside a burst. A burst's beats may lead its AW, because AXI4 lets
+       the slave wait for WVALID before it asserts AWREADY.
+     - ``+test=backpressure`` (wready stalls around batch ends, slave model
+       checks each burst against its AW and WLAST), ``+test=random``
+     - planned
+   * - 2
+     - 1,024 two-group primitives write 384 lines. Writing all four buffer
+       macros at once and reading the pairs in turn holds the buffer three
+       cycles a line, or 1,152 cycles a batch. The backlog grows by about 64
+       lines a batch, the buffer fills after about four batches, and a batch
+       then takes about 1,420 cycles against 1,324.
+     - High
+     - Each macro pair holds one beat of each line and is scheduled
+       separately, so each macro does one write and one read per line and is
+       busy in six of eight cycles.
+     - ``+test=workload``, at least eight batches, ``batch_cycles`` over the
+       last four at most 1,324
+     - planned
+   * - 3
+     - At power-up or after scan shift, a lane's activity register is cleared
+       by reset and its clock branch gets no edge for the rest of reset. The
+       stage valid flags keep random values and push masks of no primitive
+       when the gate first opens.
+     - High
+     - Each unit clock gate is forced open while its domain's synchronized
+       reset is asserted.
+     - Four-state simulation (no control output unknown after reset),
+       gate-level simulation from random starts
+     - planned
+   * - 4
+     - The fabric holds an accepted AW with one beat unsent and three B
+       responses owed when ``core_rst_n`` falls. After reset the first new beat
+       completes the old burst, later lines land a beat off, done never rises,
+       and stale B responses count against the new batch.
+     - High
+     - ``core_rst_n`` is the AXI interface reset, and the integration resets
+       the fabric port with it, as the integration notes state.
+     - ``+test=core_reset`` (reset mid-burst and mid-flush with the slave model
+       on the same reset, a primitive offered in the first cycle after reset,
+       the next batch checked in full)
+     - planned
+   * - 5
+     - Software clears and sets ENABLE within one batch and rewrites a slot
+       base and the screen size in between. A capture on the rise of ENABLE
+       splits the batch between two buffers and two screens.
+     - High
+     - The core captures the configuration only at a batch boundary with no
+       batch, flush or write in progress. IDLE returns to the APB domain, and
+       software changes the configuration only while disabled and idle.
+     - ``+test=registers`` (registers rewritten mid-batch, the batch completes
+       with the old configuration and a later one uses the new)
+     - planned
+   * - 6
+     - ``apb_presetn`` rises just after a pclk edge, and the reset synchronizer
+       holds the registers in reset for two more edges. A write in those cycles
+       completes with ``apb_pready`` high and is overwritten by the reset.
+     - High
+     - ``apb_pready`` comes from a register held low while the synchronized APB
+       reset or its stretch is asserted.
+     - ``+test=apb_reset`` (write in the first cycle after ``apb_presetn``
+       rises, then read back)
+     - planned
+   * - 7
+     - The kit's macro views charge 1.345 pJ on each edge of each clock pin,
+       2.4 mW a pin at 900 MHz and 48 mW for the twelve macros, on top of the
+       stated 19.6 mW. A corner group of banks would draw about 24 mW in
+       30 x 70 um, and the drop there exceeds 3%.
+     - High
+     - Derived macro views without clock-pin internal power are built at run
+       time by a committed script and used as the sign-off macro views, so the
+       stated figures are the whole macro power.
+     - Power run of ``signoff run`` (``macro_power_mw`` of 19.6) and the IR run
+       on it
+     - planned
+   * - 8
+     - With 15,700 cells outside the lanes, the sizing rule picks one lane for
+       any lane above about 22,900 cells. One lane takes two cycles per
+       two-group primitive, about 2,320 cycles a batch against 1,324.
+     - Medium
+     - None to the rule, which the requirements set. The lane estimate is
+       22,000 cells, which gives two lanes. If one lane comes nearest after
+       all, the throughput limit is restated for one lane.
+     - LANES sizing synthesis of one, two and three lanes, in the run records
+     - planned
+   * - 9
+     - ``ICGx1_ASAP7_75t_R`` takes 56 to 93 ps at SS with 86 to 167 ps slews.
+       On top of about 300 ps for a stock tree of this size, insertion comes to
+       360 to 400 ps against 350 ps.
+     - Medium
+     - Strong LVT root gates (``ICGx8DC_ASAP7_75t_L``), LVT clock buffers and
+       the tree on M5 and M6, with about 80 ps to the root gates and 270 ps
+       below them.
+     - Clock tree run, with the project's insertion-delay script at SS and FF
+       on every register and macro clock pin
+     - planned
+
+2 Further cases
+===============
+
+Four more cases were found by reading the plan after the review. Table 2 gives
+each with its settlement in the specification.
+
+.. list-table:: Table 2. Further cases
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - a
+     - The done handshake announces a batch and also frees its slot. A
+       consumer that accepts done at once and then reads slowly has its slot
+       overwritten by the batch after next.
+     - High
+     - ``done_ready`` is defined as the release of the slot. The consumer
+       completes the handshake when it has finished with the slot, and the
+       next batch for that slot starts only after it.
+     - ``+test=slow_reader`` (``done_ready`` held low across batches, payload
+       stable, no write into the pending slot)
+     - planned
+   * - b
+     - An APB reset alone clears all registers while the core still sees
+       ENABLE high through its synchronizer. A batch that starts in the next
+       core cycles captures default or half-cleared bases.
+     - High
+     - ENABLE is cleared by the synchronized APB reset and the other registers
+       by a reset stretched two pclk cycles. The core sees ENABLE low within
+       three core cycles, long before the bases change.
+     - ``+test=apb_reset``, with a sweep of the reset across a batch start
+     - planned
+   * - c
+     - Software clears ENABLE and reads IDLE at once. An IDLE bit that meant
+       only "no batch in progress" could read 1 although a batch had just
+       started, and software would reprogram under it.
+     - Medium
+     - IDLE is a disable acknowledgement. It reads 1 only when the core's
+       synchronized ENABLE is 0 and nothing is in progress, and it reads 0
+       while the block is enabled.
+     - ``+test=registers``
+     - planned
+   * - d
+     - ``core_rst_n`` is asserted in the middle of a batch while the setup unit
+       keeps sending. The rest of the batch, up to its end-of-batch primitive,
+       would be taken and announced as a whole batch.
+     - High
+     - The setup unit and the done consumer are reset with ``core_rst_n``, and
+       the first primitive after a core reset starts a new batch in slot 0.
+     - ``+test=core_reset``
+     - planned

@@ -1,0 +1,279 @@
+.. ============================================================================
+.. interface.rst: Vanikoro-BIN ports, registers and integration
+.. ============================================================================
+
+==================================
+Vanikoro-BIN Tile Binner Interface
+==================================
+
+1 Ports
+=======
+
+The block has five interfaces besides its clocks and resets, and each has one
+name prefix. Table 1 lists the ports. Inputs are sampled on the rising edge of
+the port's clock. The value in reset is the value that an output shows from the
+first edge of its clock with the domain's reset asserted until the logic behind
+the port is ready again. A dash marks data that is not defined while its valid
+or ready signal is low. The formats, the done payload and the register map are given in
+the Vanikoro-BIN specification, sections 2 to 7.
+
+.. table:: Table 1. Ports
+
+   ==================  ===  =====  ==========  ========  ====================================================
+   Port                Dir  Bits   Clock       In reset  Function
+   ==================  ===  =====  ==========  ========  ====================================================
+   ``core_clk``        in   1                            Core clock, 900 MHz
+   ``core_rst_n``      in   1                            Core reset, asynchronous, active low
+   ``apb_pclk``        in   1                            APB clock, 100 MHz, asynchronous to ``core_clk``
+   ``apb_presetn``     in   1                            APB reset, asynchronous, active low
+   ``prim_valid``      in   1      core_clk              Primitive offered
+   ``prim_ready``      out  1      core_clk    0         Primitive can be taken, registered
+   ``prim_data``       in   256    core_clk              Primitive (specification, section 2)
+   ``axi_awaddr``      out  40     core_clk    \-        Burst address, 64-byte aligned
+   ``axi_awlen``       out  8      core_clk    1         Always 1 (two beats)
+   ``axi_awvalid``     out  1      core_clk    0         AW valid
+   ``axi_awready``     in   1      core_clk              AW ready
+   ``axi_wdata``       out  256    core_clk    \-        Write data, one half line a beat
+   ``axi_wlast``       out  1      core_clk    \-        Second beat of the burst
+   ``axi_wvalid``      out  1      core_clk    0         W valid
+   ``axi_wready``      in   1      core_clk              W ready
+   ``axi_bresp``       in   2      core_clk              Write response
+   ``axi_bvalid``      in   1      core_clk              B valid
+   ``axi_bready``      out  1      core_clk    0         B ready
+   ``done_valid``      out  1      core_clk    0         Batch done
+   ``done_ready``      in   1      core_clk              Batch done accepted, slot released
+   ``done_slot``       out  1      core_clk    \-        Done payload
+   ``done_bytes``      out  20     core_clk    \-        Done payload
+   ``done_order``      out  1      core_clk    \-        Done payload
+   ``done_overflow``   out  1      core_clk    \-        Done payload
+   ``done_axi_error``  out  1      core_clk    \-        Done payload
+   ``apb_paddr``       in   12     apb_pclk              Byte address
+   ``apb_psel``        in   1      apb_pclk              Select
+   ``apb_penable``     in   1      apb_pclk              Access phase
+   ``apb_pwrite``      in   1      apb_pclk              Write
+   ``apb_pwdata``      in   32     apb_pclk              Write data
+   ``apb_prdata``      out  32     apb_pclk    \-        Read data
+   ``apb_pready``      out  1      apb_pclk    0         Ready, registered
+   ``apb_pslverr``     out  1      apb_pclk    0         Access error, registered
+   ``scan_en``         in   1      both                  Scan shift enable, 0 in functional mode
+   ``scan_in``         in   16     both                  Scan chain inputs
+   ``scan_out``        out  16     both        0         Scan chain outputs, 0 in RTL
+   ==================  ===  =====  ==========  ========  ====================================================
+
+``prim_ready`` stays 0 after a core reset until the bank clear is done.
+``apb_pready`` stays 0 during the APB reset and its two-cycle stretch. The
+control outputs (``prim_ready``, the AXI valid and ready outputs,
+``done_valid``, ``apb_pready`` and ``apb_pslverr``) are known from the first
+edge after reset, and a four-state simulation checks this.
+
+2 Primitive link
+================
+
+A primitive is transferred on the rising edge of ``core_clk`` at which
+``prim_valid`` and ``prim_ready`` are both 1. The setup unit holds
+``prim_valid`` and ``prim_data`` until the transfer. ``prim_ready`` comes from
+a register and is 1 when the two-entry input buffer can take a primitive at the
+next edge. It falls when the buffer fills, which happens when the walker is
+held. The walker is held from the end-of-batch primitive until the next batch
+starts (specification, section 5), and while the stream packer cannot take the
+worst case in flight. With two lanes and primitives of at most two groups, the
+link takes one primitive every cycle between flushes.
+
+3 AXI4 write master
+===================
+
+Each write is a two-beat burst (``axi_awlen`` = 1) of 32-byte beats to a
+64-byte aligned address, so no burst crosses a 4 KB boundary. ``axi_wlast`` is
+1 on the second beat. The fields that never change are not ports and are
+listed in section 8.
+
+A batch writes three kinds of line. Stream line L goes to stream base + 64*L,
+summary line a to summary base + 64*a, and the two table lines to summary base
++ 8,192 and + 8,256, all in the batch's slot. Stream lines leave in line order,
+and summary lines leave in address order and then the two table lines. Stream lines
+at or beyond STREAM_LINES are not written.
+
+The W beats follow the order in which the AWs are issued, and W does not switch
+to another burst before the ``axi_wlast`` beat. The beats of a burst can be
+offered before its AW is accepted, so a slave that waits for ``axi_wvalid``
+before it asserts ``axi_awready`` works. All bursts use one ID, so B responses
+return in order. An error response counts against the batch of its burst.
+``axi_bready`` is 0 while the core is in reset.
+
+All writes of a batch receive their B responses before the first AW of the next
+batch is issued.
+
+4 Done handshake
+================
+
+When all bursts of a batch have their B responses, ``done_valid`` rises with the
+payload. ``done_valid`` and the payload stay unchanged until the rising edge
+at which ``done_ready`` is 1, which completes the handshake. ``done_ready``
+may be 1 before ``done_valid`` rises, and the handshake then completes on the
+first edge with ``done_valid`` at 1. ``done_ready`` is ignored while
+``done_valid`` is 0.
+
+The handshake also releases the slot of the batch. Until then the consumer may
+read the slot's stream, summaries and table, and the block writes nothing into
+that slot. STATUS.BATCHES counts the completed handshakes.
+
+5 APB register file
+===================
+
+The register file is an APB3 completer with zero wait states. An access has a
+setup phase (``apb_psel`` = 1, ``apb_penable`` = 0) and an access phase
+(``apb_penable`` = 1), and ``apb_pready`` is 1 in the access phase except while
+the APB domain is in reset or its stretch. A write takes effect at the rising
+edge that ends the access phase, and a read returns the register in
+``apb_prdata`` during the access phase. The address is decoded on all twelve
+bits, so an address that is not in the register map, including an address
+that is not word-aligned, reads 0, ignores a write and asserts
+``apb_pslverr``. A write to STATUS is also ignored with ``apb_pslverr``.
+
+A register reads back its written value at once. STATUS passes synchronizers
+(specification, section 7), so IDLE reads 0 from the third pclk period after
+ENABLE is written to 1, and BATCHES reaches a new count within three pclk
+periods of the handshake that completes it. IDLE is not specified while
+``core_rst_n`` is asserted.
+
+6 Shared resources and ordering
+===============================
+
+Table 2 gives the outcome wherever requests meet on one address or resource,
+and it states where the order is free.
+
+.. list-table:: Table 2. Requests on one address or resource
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Back-to-back hits on one summary word
+     - Two primitives of one chunk hit the same group in successive cycles, or
+       one or more cycles apart. The word written back is the OR of all masks,
+       whatever the spacing. The second read meets the write of the first in the
+       bank, and the forwarding mux supplies the written word in place of the
+       unknown read data. Only the flushed summary shows the result.
+   * - Two groups of one primitive in one cycle (two lanes)
+     - The two groups lie in different banks and do not meet.
+   * - Same-bank groups in one cycle (three lanes)
+     - The walker issues the later group one cycle after. The stream, the
+       summaries and the mask order are unchanged. The primitive takes one
+       cycle more.
+   * - Stream lines against the flush on AXI
+     - When a stream line and a flush line both wait for an AW, the flush line
+       is issued first. Otherwise the interleaving of stream and flush bursts
+       within a batch is free, and the table lines may leave before the last
+       stream lines. Within each burst the beats are contiguous.
+   * - Overlapping regions of the two slots
+     - All writes of a batch are acknowledged before the next batch writes, so
+       memory holds the later batch's data. Overlap between the stream and
+       summary regions of one slot is a software error, and the outcome is not
+       specified.
+   * - APB writes to the configuration during a batch
+     - The batch in progress keeps its captured configuration. The new value
+       reads back at once and is captured at a later batch start if the write
+       completed at least two pclk periods before that start. Otherwise the
+       captured value is undefined.
+   * - ENABLE cleared during a batch
+     - The batch completes and its done is offered. No further batch starts,
+       and ``prim_ready`` falls once the input buffer is full. IDLE reads 1 when
+       the batch and its writes are complete.
+   * - ENABLE cleared and set again within one batch
+     - The batch completes with the configuration captured at its start. The
+       next batch captures the registers as they are at its start.
+   * - ``done_ready`` held low
+     - ``done_valid`` and the payload stay unchanged. The next batch (other
+       slot) may start, complete and write its data, and its done waits behind
+       the first. No further batch starts, so no write reaches the slot of the
+       pending done, and ``prim_ready`` falls once the input buffer is full.
+   * - Bank clear after core reset against the first primitive
+     - The primitive waits. ``prim_ready`` rises only after the 128-cycle clear.
+   * - Flush clear against the next batch
+     - The next batch starts only after the last B response of the flush, so the
+       zero write-back is complete before its first mask is merged.
+
+7 Resets in mid-traffic
+=======================
+
+Table 3 gives what the ports show when each reset is asserted alone in
+mid-traffic, and the outcome of an access in the first cycle after the reset
+ends. The domain behaviour is given in the specification, section 10.2.
+
+.. list-table:: Table 3. Resets in mid-traffic
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Event
+     - Outcome at the ports
+   * - ``core_rst_n`` low during a burst (AW accepted, W beats pending)
+     - From the first ``core_clk`` edge with ``core_rst_n`` low,
+       ``axi_awvalid``, ``axi_wvalid``, ``axi_bready``, ``done_valid`` and
+       ``prim_ready`` are 0. The burst is abandoned, and the fabric port is
+       reset with it, so no half burst or owed B response remains. Lines
+       already written stay in memory.
+   * - ``core_rst_n`` low during a flush
+     - As above. The abandoned batch's summaries are partly written, and the
+       banks are cleared after release.
+   * - ``core_rst_n`` low with a done pending
+     - ``done_valid`` falls and the handshake is lost. The done consumer is
+       reset with ``core_rst_n``. BATCHES reads 0 afterwards.
+   * - Primitive offered from the first cycle after ``core_rst_n`` rises
+     - ``prim_ready`` stays 0 until the bank clear ends, at least 128 cycles
+       after the synchronized reset releases. The primitive is then taken and
+       starts batch 0 in slot 0 with the configuration held in the APB
+       registers, which the core reset does not change.
+   * - APB access during a core reset
+     - Completes normally. STATUS.BATCHES returns to 0.
+   * - ``apb_presetn`` low during a batch
+     - ENABLE is cleared at once and the other registers two pclk cycles later.
+       The batch completes with its captured configuration, and its done is
+       offered. No further batch starts until ENABLE is written to 1.
+   * - ``apb_presetn`` low during an APB access
+     - ``apb_pready`` is 0 from the next pclk edge. The access waits, and
+       completes once the stretched reset ends if the requester still holds
+       it.
+   * - APB access in the first cycle after ``apb_presetn`` rises
+     - ``apb_pready`` stays 0 until the stretched reset ends, two pclk cycles
+       after the synchronized reset. The access then completes, and a written
+       value reads back.
+   * - ``apb_presetn`` across a batch start
+     - A batch starts with the whole programmed configuration, or does not
+       start. No batch captures default or half-cleared bases.
+
+8 Integration notes
+===================
+
+Table 4 gives the AXI fields that are not ports. The integration ties them to
+these values.
+
+.. table:: Table 4. Fixed AXI fields
+
+   =============  ==============  ==========================================
+   Field          Value           Note
+   =============  ==============  ==========================================
+   AWSIZE         3'b101          32-byte beats
+   AWBURST        2'b01           INCR
+   WSTRB          all ones        Full beats only
+   AWID, BID      one fixed ID    B responses in order
+   AWLOCK         0               Normal access
+   =============  ==============  ==========================================
+
+AWCACHE, AWPROT, AWQOS and AWREGION are set by the integration for the GPU's
+data writes, and the block does not depend on them.
+
+The AXI interface reset is ``core_rst_n``. The fabric port of this master must
+be reset with it, because AXI4 resets both sides of an interface together, and
+a fabric that keeps an accepted AW or an owed B response across a core reset
+would pair them with the next batch. The setup unit and the done consumer must
+also be reset with ``core_rst_n``, so that the rest of an abandoned batch is
+not sent as a new one and no handshake for it is awaited.
+
+The done consumer releases a slot by completing the done handshake, and it
+completes the handshake only when it has finished with the slot's data. A
+consumer that holds ``done_ready`` low stalls the block after one more batch.
+
+Software keeps the stream and summary regions of both slots apart, changes the
+configuration only while ENABLE is 0 and IDLE reads 1, and ends each batch
+within 1,024 primitives. ``scan_en`` is tied to 0 in functional use, and
+``core_clk`` and ``apb_pclk`` need no phase relation.

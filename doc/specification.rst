@@ -1,0 +1,595 @@
+.. ============================================================================
+.. specification.rst: Vanikoro-BIN tile binner specification
+.. ============================================================================
+
+======================================
+Vanikoro-BIN Tile Binner Specification
+======================================
+
+1 Design
+========
+
+Vanikoro-BIN is the tile binner of a mobile GPU geometry front end. The GPU
+has two geometry front ends, each with one binner. The block takes one set-up
+primitive per core cycle, finds the 32x32-pixel tiles that the primitive may
+touch, and appends the primitive once to a shared stream as a header and one
+64-bit tile mask for each covered tile group. It also keeps per-tile summary
+bitmaps with one bit per 64-primitive chunk, which tile readers use to skip
+chunks that miss their tile. At the end of each batch of up to 1,024
+primitives the summaries and a chunk-offset table are written to memory over
+a 256-bit AXI4 write master, the summary banks are cleared, and a batch-done
+handshake announces the batch.
+
+The block is one flat level, ``vanikoro_bin``, implemented on ASAP7 with RVT
+and LVT cells only. No SLVT cell is used. The core runs at 900 MHz (1.111 ns)
+on ``core_clk``, and the register file runs on ``apb_pclk`` at 100 MHz,
+asynchronous to the core. The block holds about 50,000 standard cells and 12
+SRAM macros. Synthesis uses OpenROAD-flow-scripts, and the stages from
+floorplan to GDS are the project's Tcl scripts.
+
+The screen is up to 2048x2048 pixels, which is 64x64 tiles or 8x8 tile groups
+of 8x8 tiles each. Group (gx, gy) has the number g = 8*gy + gx, and tile t of a
+group is t = 8*r + c, where r and c are the row and column inside the group.
+Tile column TC covers pixels x = 32*TC to 32*TC + 31.
+
+Primitives enter on the north edge and pass the input buffer, the group walker
+and the coverage lanes. The masks then feed two paths. The stream path runs
+through the stream packer and the write-combining buffer to the AXI master on
+the south edge. The summary path runs through the summary merge into the
+summary banks, which the flush engine reads and clears at batch end. Table 1
+lists the units. Each module has the ``vbin_`` prefix and one file.
+
+.. table:: Table 1. Units and cell estimates
+
+   ===================  ===============================  ==================================================  ===========
+   Unit                 Modules                          Function                                            Cells
+   ===================  ===============================  ==================================================  ===========
+   Group walker         ``vbin_prim_in``,                Two-entry skid buffer with a registered             3,400
+                        ``vbin_group_walker``            ``prim_ready``. Clips the box to the screen,
+                                                         walks its groups in raster order, LANES groups a
+                                                         cycle, and computes the edge values at each group
+                                                         origin.
+   Coverage lanes       ``vbin_coverage_lane`` x LANES   Three stages. Column and row terms, 192 corner      22,000 each
+                                                         tests, then the 64-bit mask and its empty flag.
+   Stream packer        ``vbin_stream_packer``           Packets, line assembly, write-combining buffer,     4,500
+                                                         line reads to the AXI master.
+   Summary merge        ``vbin_summary_merge``           One read-modify-write pipeline per bank.            3,600
+   Flush engine         ``vbin_flush_engine``,           Batch control, flush, done port. AXI channels and   2,700
+                        ``vbin_axi_writer``              arbitration between stream and flush.
+   APB register file    ``vbin_apb_regs``                Registers, reset stretch, status crossings.         1,500
+   ===================  ===============================  ==================================================  ===========
+
+The coverage lanes set the size of the block. LANES is a top-level parameter
+from 1 to 3, planned at 2. It is fixed after the first synthesis at the value
+whose cell count comes nearest 50,000. The count is that of the synthesized
+netlist without buffers and ties, from the synthesis settings used for timing
+closure. With 15,700 cells outside the lanes and 22,000 in each lane, two lanes
+give 59,700 cells and one lane 37,700, so two lanes are chosen as long as a
+lane stays below about 22,900 cells. If one lane comes nearest after all, the
+throughput limit of section 8 is restated for one lane, because the
+requirements tie the rate to two lanes.
+
+Inside a lane only the column and row terms fan out, each to eight corner
+tests. No edge coefficient is broadcast to all 192 tests.
+
+2 Primitive
+===========
+
+Triangle setup sends one primitive per transfer on the 256-bit ``prim_data``
+bus. Table 2 gives its fields.
+
+.. table:: Table 2. Primitive fields (``prim_data``)
+
+   ============  ===================================================
+   Bits          Field
+   ============  ===================================================
+   71:0          Edge 0
+   143:72        Edge 1
+   215:144       Edge 2
+   221:216       First tile column
+   227:222       First tile row
+   233:228       Last tile column
+   239:234       Last tile row
+   249:240       Primitive index within the batch
+   250           End of batch
+   255:251       Reserved, ignored
+   ============  ===================================================
+
+Each 72-bit edge holds the signed integers A (bits 17:0), B (bits 35:18) and
+C (bits 71:36). The edge function is E(x, y) = A*x + B*y + C, with x and y
+in whole pixels.
+
+Tile (TC, TR) is set in the coverage of a primitive when all of these hold:
+
+* first column <= TC <= min(last column, SCREEN.LAST_COL),
+* first row <= TR <= min(last row, SCREEN.LAST_ROW),
+* for each edge, A*x + B*y + C >= 0 with x = 32*TC + (32 if A >= 0, else 0)
+  and y = 32*TR + (32 if B >= 0, else 0).
+
+The test takes the tile corner at which E is largest, so it is conservative. A
+tile near a vertex can be set though no pixel of it is inside the triangle.
+The sums are exact in 38-bit signed arithmetic, which holds all values for x
+and y up to 2,048. A box whose first column or row lies beyond the clipped last
+one covers nothing (off-screen or reversed boxes).
+
+The walker visits the groups of the clipped box in raster order, with gy from
+(first row >> 3) to (clipped last row >> 3) as the outer loop and gx from
+(first column >> 3) to (clipped last column >> 3) as the inner loop. A group
+whose mask is zero is empty and is not written. A primitive counts for the
+order check, the chunk offsets and the end of batch, whether it covers a tile
+or not.
+
+3 Stream
+========
+
+The stream of a batch is a sequence of 64-bit words, and word w lies at byte
+offset 8*w from the slot's stream base. A primitive with N non-empty groups is
+written as ceil(N/8) packets. Each packet is a header word followed by one to
+eight mask words, with the groups in walk order. A primitive with N = 0 writes
+nothing. The packets of one primitive are contiguous, and primitives appear in
+arrival order. Table 3 gives the header.
+
+.. table:: Table 3. Packet header word
+
+   ============  =========================================================
+   Bits          Field
+   ============  =========================================================
+   63            1 (header marker)
+   62            0
+   61:14         Group numbers, mask j in bits 14+6j+5 : 14+6j, j = 0 to 7
+   13:11         Mask count minus one
+   10            Last packet of the primitive
+   9:0           Primitive index
+   ============  =========================================================
+
+Group fields that follow the last mask of a packet are zero. In a mask word,
+bit t is tile t of its group.
+
+The stream is written in whole 64-byte lines. Line L holds words 8L to 8L+7 and
+is written at stream base + 64*L as one two-beat burst. Word i of a line sits
+in bits 64*i+63 : 64*i of the 512-bit line. Beat 0 carries line bits 255:0
+(words 0 to 3), and beat 1 carries bits 511:256 (words 4 to 7). The last line
+of a batch is padded with zero words. The end offset of the stream is eight
+times the number of words written before padding, in bytes.
+
+A primitive of at most two groups takes at most three words. A batch of 1,024
+such primitives therefore writes at most 3,072 words, which is 24 KB, 384 lines
+or 768 beats in 1,024 cycles. The largest primitive covers 64 groups and takes
+72 words, so a batch of 1,024 primitives writes at most 589,824 bytes. This
+bound sets the 20-bit width of ``done_bytes`` and of the chunk offsets.
+
+The write-combining buffer holds 256 lines in four 256x128 single-port macros.
+A line is striped over the four macros at one address, 16 bytes in each.
+Macros 0 and 1 form pair 0 and hold beat 0 of each line, and macros 2 and 3
+form pair 1 and hold beat 1. Each pair is scheduled on its own, and writes its
+half line in any cycle in which it is not reading. Each macro then does one
+write and one read per line. At the worst sustained rate of three lines in
+eight cycles, each pair is busy in six of the eight cycles. A schedule that
+writes all four macros together and reads them pair by pair needs nine cycles
+for those three lines and cannot keep up. The buffer also absorbs AXI
+back-pressure. The walker is held when the buffer cannot take the worst case
+still in flight from the walker and the lanes.
+
+4 Summaries and chunk offsets
+=============================
+
+The chunk of a primitive is index[9:6]. The summary of a batch is 1,024 words
+of 64 bits, one for each group g and chunk k. Bit t of word (g, k) is the OR,
+over the primitives of chunk k in the batch, of tile t of group g.
+
+The words are kept in eight banks of 128 words. The bank is
+b = {gy[0], gx[1:0]} and the address in the bank is
+a = {k[3:0], gy[2:1], gx[2]}. Groups that are adjacent, and any two groups that
+follow each other in the walk, lie in different banks, because they differ
+either in gx[1:0] or in gy[0]. The first and third of three successive groups
+can share a bank (in a box one group wide, for example). With three lanes the
+walker then issues the later group one cycle after, at a cost of one cycle.
+
+In memory, line a (a = 0 to 127) at summary base + 64*a holds the word a of
+bank b at byte offset 8*b. Beat 0 therefore carries banks 0 to 3 and beat 1
+banks 4 to 7. Word (g, k) lies at byte offset 64*a + 8*b from the summary base.
+For example, group 9 (gx = 1, gy = 1) in chunk 2 has b = 5 and a = 16, and lies
+at byte 1,064. The 8 KB of summaries are written in each batch, zero words
+included.
+
+Each bank is updated by a read-modify-write loop of two cycles. The address is
+issued in the first cycle. In the second cycle the read word, or the word
+written in the cycle before when the address is the same, is ORed with the mask
+and written back. The loop runs from the macro read through the forwarding mux
+and the OR to the write-port setup, and it must close in one cycle on RVT and
+LVT cells. The macro model returns an unknown word when a read meets a write to
+the same address, so the forwarding mux is exercised by each back-to-back hit
+in the testbench.
+
+The chunk-offset table follows the summaries in two lines, at summary base +
+8,192 and + 8,256. It holds 32-bit little-endian entries. Entry k (k = 0 to 15)
+sits at byte 4*k of line 0, entry 16 at byte 0 of line 1, and the other bytes
+are zero. Each entry is a byte offset from the slot's stream base, and bits
+31:20 are zero. The entries are set in arrival order. When a primitive of chunk c is
+taken, each entry k <= c not yet set receives the current stream offset (the
+place where its first packet goes or would go). At batch end each entry still
+unset receives the end offset, and entry 16 is the end offset.
+
+5 Batches
+=========
+
+A batch is the primitives from its first up to and including the one with the
+end-of-batch bit. Batch n, counted from the last core reset, uses slot n mod 2.
+Each slot has a stream base and a summary base.
+
+A batch starts when a primitive is waiting and all of these hold:
+
+* the synchronized ENABLE is 1,
+* no batch, flush or AXI write is in progress (all B responses received),
+* at most one finished batch is still waiting for its done handshake,
+* the bank clear after core reset is finished.
+
+At the start the core captures SCREEN, STREAM_LINES and the bases of both slots
+from the register file and clears the error flags. The captured values hold
+until the end of the batch.
+
+After the end-of-batch primitive the pipeline drains. The flush then reads bank
+address a = 0 to 127 in all eight banks at once, one address every two cycles,
+writes each word back as zero a cycle later, and sends line a as a two-beat
+burst. The two table lines follow once the stream offsets are final. The flush
+sends 260 beats in all.
+
+Stream lines and flush lines share the AXI master by bursts. The arbiter
+chooses at each AW, and the flush wins when both wait. A burst has two
+beats, and W beats leave in the order in which the AWs were issued. W never
+switches source inside a burst, because AXI4 pairs W beats with AWs in order.
+The beats of a burst can be offered before its AW is accepted, because AXI4
+allows the slave to wait for WVALID before it asserts AWREADY.
+
+When all bursts of the batch have their B responses, the done payload of Table 4
+is offered with ``done_valid`` and held stable until ``done_ready``.
+
+.. table:: Table 4. Done payload
+
+   ==================  =====  ==========================================================
+   Port                Bits   Meaning
+   ==================  =====  ==========================================================
+   ``done_slot``       1      Slot of the batch
+   ``done_bytes``      20     End offset of the stream in bytes, before padding
+   ``done_order``      1      A primitive index did not increase within the batch
+   ``done_overflow``   1      A stream line was dropped
+   ``done_axi_error``  1      A B response of the batch was not OKAY
+   ==================  =====  ==========================================================
+
+The done handshake also releases the slot. The consumer may read the slot's
+stream, summaries and table while ``done_valid`` is held, and the next batch
+for that slot cannot start until the handshake completes. At most one finished
+batch waits behind a pending done. The batch count in STATUS counts completed
+done handshakes.
+
+A batch holds at most 1,024 primitives by use. The setup unit must end a batch
+by then, because the index has ten bits. A longer batch repeats an index and
+sets ``done_order``, and its offsets and byte count are not specified.
+
+6 Errors
+========
+
+Errors are recorded in the done payload and never stop the block. Table 5
+lists them.
+
+.. table:: Table 5. Errors
+
+   =====================  ===================================  ====================================================
+   Error                  Cause                                Effect
+   =====================  ===================================  ====================================================
+   Index order            Index not greater than the index     ``done_order`` set. Processing is unchanged.
+                          of the previous primitive in the
+                          batch
+   Stream overflow        Line L with L >= STREAM_LINES        Line not written, ``done_overflow`` set. Offsets,
+                                                               summaries and ``done_bytes`` are as if it had
+                                                               been written.
+   AXI error              ``axi_bresp`` other than OKAY         ``done_axi_error`` set. The batch completes.
+   APB access error       Unmapped address, or a write to      ``apb_pslverr`` asserted. Read data 0, write
+                          STATUS                               ignored.
+   =====================  ===================================  ====================================================
+
+7 Registers
+===========
+
+The register file is a 32-bit APB completer with zero wait states. Table 6
+gives the map. Unused bits read 0.
+
+.. table:: Table 6. Register map
+
+   =======  =================  ======  ===========================================  ==========
+   Offset   Name               Access  Fields                                       Reset
+   =======  =================  ======  ===========================================  ==========
+   0x000    CTRL               RW      [0] ENABLE                                   0x00000000
+   0x004    STATUS             RO      [0] IDLE, [31:16] BATCHES                    core state
+   0x008    SCREEN             RW      [5:0] LAST_COL, [13:8] LAST_ROW (tiles - 1)  0x00003F3F
+   0x00C    STREAM_LINES       RW      [15:0] stream size of a slot in lines        0x00000000
+   0x010    STREAM_BASE0_LO    RW      [31:6] address bits 31:6                     0x00000000
+   0x014    STREAM_BASE0_HI    RW      [7:0] address bits 39:32                     0x00000000
+   0x018    STREAM_BASE1_LO    RW      [31:6] address bits 31:6                     0x00000000
+   0x01C    STREAM_BASE1_HI    RW      [7:0] address bits 39:32                     0x00000000
+   0x020    SUMMARY_BASE0_LO   RW      [31:6] address bits 31:6                     0x00000000
+   0x024    SUMMARY_BASE0_HI   RW      [7:0] address bits 39:32                     0x00000000
+   0x028    SUMMARY_BASE1_LO   RW      [31:6] address bits 31:6                     0x00000000
+   0x02C    SUMMARY_BASE1_HI   RW      [7:0] address bits 39:32                     0x00000000
+   =======  =================  ======  ===========================================  ==========
+
+Bases are 64-byte aligned, so bits 5:0 of the LO registers read 0. The stream
+region of slot s is STREAM_LINES lines from STREAM_BASEs, and its summary
+region is 8,320 bytes from SUMMARY_BASEs. Software must keep the four regions
+apart.
+
+IDLE is a disable acknowledgement. It reads 1 only while the synchronized
+ENABLE in the core is 0 and no batch, flush or AXI write is in progress, and it
+reads 0 during enabled operation. BATCHES is the number of completed done
+handshakes since core reset, modulo 65,536, and it crosses to the APB domain in
+Gray code. Both fields pass two-flop synchronizers, so a read shows the core
+state of two to three pclk periods earlier.
+
+Software changes SCREEN, STREAM_LINES and the bases only while ENABLE is 0 and
+IDLE reads 1. A write made while the block is enabled does not affect the batch
+in progress. It is captured at a later batch start if it completed at least two
+pclk periods before that start, and the captured value is undefined otherwise.
+
+8 Throughput
+============
+
+The throughput limit is 1,324 core cycles per batch, averaged over the last
+four of at least eight batches. Each batch holds 1,024 primitives of two
+groups each, the AXI slave is always ready with B at once, and the done
+payload is accepted at once. The testbench prints the figure as
+``FIGURE batch_cycles N``. Table 7 derives the limit and its margins for two
+lanes.
+
+.. table:: Table 7. Batch budget, two lanes
+
+   ===========================================  ===============  =====================
+   Item                                         Cycles           Load
+   ===========================================  ===============  =====================
+   Primitive link, one primitive a cycle        1,024            one walker step each
+   Stream, 384 lines of 2 beats                 768 beats        75% of the W bus
+   Write-combining pair, 384 writes and reads   768 per pair     6 of 8 cycles
+   Flush, 128 summary and 2 table lines         260              one beat a cycle
+   Drain, last B, done and next start           40 at most       remainder
+   Batch                                        1,324            limit
+   ===========================================  ===============  =====================
+
+The flush and the cycles around it must stall the primitive link for at most
+300 cycles. Over a whole batch the W bus carries 1,028 beats in 1,324 cycles.
+With one lane a two-group primitive takes two cycles, so the primitives alone
+take 2,048 cycles. The next batch waits for the last B response of the one
+before, so the latency of a real fabric adds to the batch time once per batch.
+
+9 Memories
+==========
+
+Table 8 lists the macros. Each is instantiated only inside its wrapper. The
+kit ships no usable simulation model for either macro, so the project's models
+have the LEF's pins and a read latency of one cycle.
+
+.. table:: Table 8. Macros
+
+   ========================  =======================  =====  ========  ==============  =====================  =========
+   Use                       Macro                    Count  Words x   Size (um)       Ports                  IR power
+                                                             bits
+   ========================  =======================  =====  ========  ==============  =====================  =========
+   Write-combining buffer    ``fakeram_256x128``      4      256x128   16.72 x 84.0    one, read or write     2.5 mW
+   Summary banks             ``fakeregfile_128x64``   8      128x64    8.36 x 33.6     one read, one write,   1.2 mW
+                                                                                       both on ``core_clk``
+   ========================  =======================  =====  ========  ==============  =====================  =========
+
+The wrappers are ``vbin_sram_wcb`` and ``vbin_sram_summary``. The timing views
+of both macros are typical only (0.7 V, 25 C), so sign-off derates them by 10%,
+and figures that rest on them are estimates.
+
+The requirements take each macro at a fixed power for the IR-drop analysis,
+which is 4 x 2.5 mW + 8 x 1.2 mW = 19.6 mW for the twelve macros. Sign-off adds
+these figures to each instance. The kit's views also charge 1.345 pJ on each
+edge of each macro clock pin, which is 2.42 mW a pin at 900 MHz. The twelve
+macros have 20 clock pins (one on each buffer macro, ``rclk`` and ``wclk`` on
+each bank), so the views would add 48.4 mW and the analysis would see about
+68 mW. A corner group of four banks would then draw about 24 mW in an area of
+about 30 x 70 um, and the drop there exceeds 3%. The flow therefore derives, at
+build time, views of both macros without clock-pin internal power, and names
+them as the sign-off macro views. The derived views are run-time copies
+outside the repository, written by a committed script. The power run must
+report ``macro_power_mw`` of 19.6.
+
+10 Clocks, resets and test
+==========================
+
+10.1 Modes and constraints
+--------------------------
+
+Table 9 gives the two modes. Setup uncertainty is 33 ps and hold uncertainty
+8 ps for both clocks in both modes. Setup and hold are checked at SS (0.63 V,
+100 C) and FF, with 5% OCV, and power and IR drop at TT.
+
+.. table:: Table 9. Modes
+
+   ======  ==========  ======================================  ============
+   Mode    core_clk    apb_pclk                                Case
+   ======  ==========  ======================================  ============
+   func    1.111 ns    10 ns, asynchronous to core_clk         scan_en = 0
+   shift   10 ns       10 ns                                   scan_en = 1
+   ======  ==========  ======================================  ============
+
+Table 10 gives the port budgets in the func mode. Each input is driven by
+``BUFx4_ASAP7_75t_R`` and each output is loaded with 10 fF, about 50 um of wire
+and a few pins. In the shift mode each port is held to 40% of the 10 ns
+period.
+
+.. table:: Table 10. Port budgets, func mode
+
+   ====================  ==========  ============  ============  =======================================
+   Interface             Clock       Input delay   Output delay  Reason
+   ====================  ==========  ============  ============  =======================================
+   ``prim_*``            core_clk    445 ps        445 ps        Setup unit adjoins
+   ``axi_*``             core_clk    555 ps        555 ps        L2 crossbar is across the GPU
+   ``done_*``            core_clk    555 ps        555 ps        Held to the AXI master's budget
+   ``apb_*``             apb_pclk    4 ns          4 ns          Requirements
+   ``scan_*``            both        40%           40%           Of the clock period
+   ====================  ==========  ============  ============  =======================================
+
+The requirements give the done handshake no budget, so it takes the AXI
+master's 555 ps, half the core period. A port register therefore has 666 ps of
+the period inside the block on the primitive link and 556 ps on AXI and done.
+
+The configuration registers cross to the core as a quasi-static bus. They are
+sampled into core registers only by the capture strobe of a batch start, which
+is derived from the synchronized ENABLE. IDLE returns through a two-flop
+synchronizer and BATCHES through a Gray-coded two-flop synchronizer. Each
+crossing is bounded in the constraints with a written reason.
+
+10.2 Resets
+-----------
+
+Each domain has an asynchronous reset, which passes a two-flop reset
+synchronizer in that domain (``vbin_reset_sync``). The synchronized reset
+asserts at once and releases on the second clock edge. The other flip-flops
+reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
+reset. Each unit clock gate is forced open while the domain's synchronized
+reset is asserted, so that the reset reaches the flip-flops behind it.
+
+A core reset alone (``core_rst_n``) returns all core state to reset. The batch
+in progress and any pending done are abandoned, and the batch count returns to
+0, so the next batch uses slot 0. After release the merge clears all eight
+banks in 128 cycles, and ``prim_ready`` stays low until the clear is done. The
+APB registers keep their values. The AXI fabric port of this master, the setup
+unit and the done consumer are reset with ``core_rst_n``, so the first
+primitive after a core reset starts a new batch.
+
+An APB reset alone (``apb_presetn``) clears CTRL.ENABLE with the synchronized
+reset. The other registers are cleared by a stretched reset, which asserts two
+pclk cycles after the synchronized reset and releases two pclk cycles after
+it. The core sees ENABLE low within three core cycles (3.3 ns), while the other
+registers change at least two pclk periods (20 ns) later, so no batch captures
+default or half-cleared bases. A batch in progress finishes with its captured
+configuration, and no new batch starts while ENABLE is 0. ``apb_pready`` is low
+while either reset is asserted, so an access in the first cycles after
+``apb_presetn`` rises waits and then completes. STATUS shows the core state
+again once the reset ends.
+
+No port accepts a transfer while the logic behind it is in reset.
+
+10.3 Clock gating and insertion delay
+-------------------------------------
+
+Clocks are gated at two levels. Each unit branch of the core (each lane, the
+walker, the packer and the merge) has one clock gate near the root of the tree,
+which the unit's activity opens. The gate is ``ICGx8DC_ASAP7_75t_L`` behind
+``vbin_clock_gate``, with its test enable on ``scan_en``. Synthesis adds
+register-level gates below. With no primitives only the input buffer, the
+control state machines and the APB domain are clocked, which is how the idle
+target of 15% is met. The root gating follows the gated domain
+buffers described in "Pentium 4 (Part 1): The Clock Factory" (notes from ISSCC
+2001).
+
+Insertion delay from ``core_clk`` to each register and macro clock pin must be
+350 ps or less at SS and FF. It is budgeted as about 80 ps from the west pin to
+the root gates at the centre and 270 ps below them. The 80 ps cover the input
+buffer, about 100 um of wire on M5 and M6, and the root gate. The kit's SS
+Liberty gives ``ICGx8DC_ASAP7_75t_L`` a CLK to GCLK rise of about 35 ps (40 ps
+input slew, 23 fF load). An RVT gate (``ICGx1_ASAP7_75t_R``) takes 56 to 93 ps
+at SS with slow edges, and with a tree of RVT buffers the insertion would come
+to 360 to 400 ps. The clock buffers are therefore LVT, and the tree is routed on
+M5 and M6.
+
+10.4 Scan
+---------
+
+Flip-flops are scan-replaced after synthesis. The flip-flops of the two reset
+synchronizers have an asynchronous set and reset and no scan version, so they
+stay out of the chains. There are 16 chains, 15 in the core domain and one in
+the APB domain, so no chain crosses clocks and none needs a lockup latch. No
+chain ends on the first stage of a synchronizer.
+
+11 Floorplan
+============
+
+The outline is a rectangle at 1.3:1, wider than tall, with a starting
+utilization of 54%. The core area is the synthesized standard-cell area plus
+the macro area, divided by 0.54. Table 11 derives it from the estimate of
+9,300 um2 of cells after scan and repair. The outline is fixed at RTL freeze
+from the synthesized figure, which replaces this estimate.
+
+.. table:: Table 11. Outline
+
+   ============================================  ================
+   Item                                          Value
+   ============================================  ================
+   Standard cells, estimate                      9,300 um2
+   Write-combining macros, 4 x 16.72 x 84.0      5,617.9 um2
+   Summary banks, 8 x 8.36 x 33.6                2,247.2 um2
+   Cells and macros                              17,165 um2
+   Core at 54%                                   31,787 um2
+   Core width, sqrt(31,787 x 1.3)                203.3 um
+   Core height                                   156.4 um
+   ============================================  ================
+
+Table 12 gives the pins by edge. North and south pins are on M5 and west pins
+on M4, both at a 48 nm pitch, so even the south edge uses about one track in 13.
+
+.. table:: Table 12. Pins by edge
+
+   ======  =================================================================  ======
+   Edge    Ports                                                              Pins
+   ======  =================================================================  ======
+   North   ``prim_*``                                                         258
+   South   ``axi_*``                                                          313
+   West    ``apb_*``, ``done_*``, ``scan_*``, clocks and resets               144
+   East    none                                                               0
+   ======  =================================================================  ======
+
+The macros sit on the south side, where their data leaves the block. The signal
+pins of both macros lie on one long edge on M4, and each macro is turned (R0 or
+MY) so that this edge faces the logic it serves. The write-combining macros
+stand in the south centre as two facing pairs, so that the 256-bit line reads
+run straight down to the W register at the south pins. The line assembly of
+each pair sits in the channel between its two macros. The summary banks stand
+at the south-west and south-east corners as two groups of two facing pairs, and
+each read-modify-write loop sits in the channel of its pair. The macros take
+100.3 um of the 203 um width (four buffer macros and two banks side by side in
+each corner), which leaves about 100 um for channels, halos and the flush and
+AXI logic. Lane 0 fills the north-west and lane 1 the north-east, with the
+walker between them under the primitive pins. The clock root is at the centre,
+fed from the west pin, and the unit clock gates sit beside it.
+
+::
+
+                north: prim_valid, prim_ready, prim_data
+     +--------------------------------------------------------------+
+     |      lane 0           input, walker           lane 1         |
+   w |                                                              |
+   e | merge [S|S]     packer      root, gates          merge [S|S] |
+   s |       [S|S]   [W W] [W W]                              [S|S] |
+   t | flush         [W W] [W W]   AXI W mux, AW, B                 |
+     +--------------------------------------------------------------+
+                south: axi_*
+
+Power is carried by followpins on M1 and M2, straps on M5 and M6, and a mesh on
+M7, M8 and M9. Signals route on M1 to M7 only. A macro grid reaches the M4
+supply pins of each macro. The IR drop is judged with the supply fed at bumps
+on M9, 50 um apart for each rail, each modelled as several source points across
+its pad. The limit is 3% per rail, or 21 mV at the TT supply of 0.7 V.
+
+12 Targets
+==========
+
+Table 13 lists the targets. Sign-off measures the first four, and the project's
+scripts measure the rest.
+
+.. table:: Table 13. Targets
+
+   =================================================  =============================  ============================================
+   Target                                             Limit                          Measured on
+   =================================================  =============================  ============================================
+   Setup and hold, func and shift                     met at SS and FF               routed database with parasitics
+   Throughput (``bench_batch_cycles``)                1,324 at most                  workload run of the testbench
+   IR drop                                            3% per rail                    routed database, macros as in section 9
+   Standard cells                                     100,000 at most                final netlist
+   Idle over workload standard-cell power             15% at most                    final netlist with SPEF at TT
+   Clock insertion delay                              350 ps at most                 routed database, SS and FF
+   SLVT instances                                     none                           final netlist
+   Utilization, aspect, pin sides, macro              as in section 11               placed database and flow settings
+   orientation, scan chains, routing layers
+   =================================================  =============================  ============================================
