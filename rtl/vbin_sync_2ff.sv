@@ -1,0 +1,27 @@
+// ============================================================================
+// vbin_sync_2ff.sv
+// Two-flop data synchronizer
+// ============================================================================
+
+module vbin_sync_2ff #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      meta <= '0;
+      q    <= '0;
+    end else begin
+      meta <= d;
+      q    <= meta;
+    end
+  end
+
+endmodule
