@@ -4,7 +4,7 @@
 // ============================================================================
 
 module vanikoro_bin #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

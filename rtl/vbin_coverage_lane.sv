@@ -31,8 +31,11 @@ module vbin_coverage_lane #(
   // multiple of 32, so they are dropped and E0 enters as E0 >> 5. A
   // multiple k*A with k <= 8 fits 21 bits, and 34 bits hold every column
   // term and corner sum, so no stage can overflow.
-  localparam int MULT_W = 21;
-  localparam int TERM_W = 34;
+  localparam int MULT_W  = 21;
+  localparam int HIGH_W  = 13;
+  localparam int TERM_W  = MULT_W + HIGH_W;
+  localparam int SPLIT_W = 11;
+  localparam int MID_W   = MULT_W - SPLIT_W;
 
   // Picks k*coef (k = 0..8) from the coefficient and its odd multiples.
   function automatic logic [MULT_W-1:0] multiple(
@@ -67,9 +70,18 @@ module vbin_coverage_lane #(
   logic [2:0][MULT_W-1:0] b_three;
   logic [2:0][MULT_W-1:0] b_five;
   logic [2:0][MULT_W-1:0] b_seven;
+  logic [2:0][HIGH_W-1:0] e0_high;
+  logic [2:0][HIGH_W-1:0] e0_high_up;
+  logic [2:0][HIGH_W-1:0] e0_high_down;
+  logic [2:0][MID_W:0]    e0_mid_up;
 
   always_comb begin
     for (int i = 0; i < 3; i++) begin
+      e0_high[i]      = HIGH_W'($signed(e0[i][37:26]));
+      e0_high_up[i]   = e0_high[i] + 1'b1;
+      e0_high_down[i] = e0_high[i] - 1'b1;
+      e0_mid_up[i]    = {1'b0, e0[i][25:16]} + 1'b1;
+
       a_one[i]   = MULT_W'($signed(a[i]));
       b_one[i]   = MULT_W'($signed(b[i]));
       a_three[i] = (a_one[i] << 1) + a_one[i];
@@ -83,7 +95,11 @@ module vbin_coverage_lane #(
 
   logic                   s1_valid;
   logic [TAG_W-1:0]       s1_tag;
-  logic [2:0][32:0]       s1_e0;
+  logic [2:0][MULT_W-1:0] s1_e0_low;
+  logic [2:0][11:0]       s1_e0_high;
+  logic [2:0][HIGH_W-1:0] s1_e0_high_up;
+  logic [2:0][HIGH_W-1:0] s1_e0_high_down;
+  logic [2:0][MID_W:0]    s1_e0_mid_up;
   logic [2:0][MULT_W-1:0] s1_a_one;
   logic [2:0][MULT_W-1:0] s1_a_three;
   logic [2:0][MULT_W-1:0] s1_a_five;
@@ -114,15 +130,19 @@ module vbin_coverage_lane #(
     s1_row_lo <= row_lo;
     s1_row_hi <= row_hi;
     for (int i = 0; i < 3; i++) begin
-      s1_e0[i]      <= e0[i][37:5];
-      s1_a_one[i]   <= a_one[i];
-      s1_a_three[i] <= a_three[i];
-      s1_a_five[i]  <= a_five[i];
-      s1_a_seven[i] <= a_seven[i];
-      s1_b_one[i]   <= b_one[i];
-      s1_b_three[i] <= b_three[i];
-      s1_b_five[i]  <= b_five[i];
-      s1_b_seven[i] <= b_seven[i];
+      s1_e0_low[i]       <= e0[i][25:5];
+      s1_e0_high[i]      <= e0[i][37:26];
+      s1_e0_high_up[i]   <= e0_high_up[i];
+      s1_e0_high_down[i] <= e0_high_down[i];
+      s1_e0_mid_up[i]    <= e0_mid_up[i];
+      s1_a_one[i]        <= a_one[i];
+      s1_a_three[i]      <= a_three[i];
+      s1_a_five[i]       <= a_five[i];
+      s1_a_seven[i]      <= a_seven[i];
+      s1_b_one[i]        <= b_one[i];
+      s1_b_three[i]      <= b_three[i];
+      s1_b_five[i]       <= b_five[i];
+      s1_b_seven[i]      <= b_seven[i];
     end
   end
 
@@ -146,7 +166,11 @@ module vbin_coverage_lane #(
 
   // The corner tested for an edge depends on the coefficient sign, so
   // column n takes multiple n+1 when A >= 0 and n otherwise (rows likewise
-  // with B).
+  // with B). A full-width column add misses the cycle, so it is built as a
+  // carry-select adder. The low 11 bits are added, and their carry picks
+  // one of two sums for the next 10 bits, one of them taken from E0 + 1
+  // which stage 1 has ready. The carry out of bit 20 and the sign of the
+  // multiple then pick E0 high, E0 high + 1 or E0 high - 1.
   logic [2:0][7:0][TERM_W-1:0] column_term;
   logic [2:0][7:0][MULT_W-1:0] row_term;
 
@@ -154,13 +178,31 @@ module vbin_coverage_lane #(
     for (int i = 0; i < 3; i++) begin
       for (int n = 0; n < 8; n++) begin
         logic [MULT_W-1:0] column_step;
+        logic [SPLIT_W:0]  column_low;
+        logic [MID_W:0]    column_mid_0;
+        logic [MID_W:0]    column_mid_1;
+        logic [MID_W:0]    column_mid;
+        logic [HIGH_W-1:0] column_high;
 
         if (s1_a_positive[i][n]) begin
           column_step = multiple(s1_a_one[i], s1_a_three[i], s1_a_five[i], s1_a_seven[i], n + 1);
         end else begin
           column_step = multiple(s1_a_one[i], s1_a_three[i], s1_a_five[i], s1_a_seven[i], n);
         end
-        column_term[i][n] = TERM_W'($signed(s1_e0[i])) + TERM_W'($signed(column_step));
+
+        column_low   = {1'b0, s1_e0_low[i][SPLIT_W-1:0]} + {1'b0, column_step[SPLIT_W-1:0]};
+        column_mid_0 = {1'b0, s1_e0_low[i][MULT_W-1:SPLIT_W]} + {1'b0, column_step[MULT_W-1:SPLIT_W]};
+        column_mid_1 = s1_e0_mid_up[i] + {1'b0, column_step[MULT_W-1:SPLIT_W]};
+        column_mid   = column_low[SPLIT_W] ? column_mid_1 : column_mid_0;
+
+        if (column_mid[MID_W] == column_step[MULT_W-1]) begin
+          column_high = HIGH_W'($signed(s1_e0_high[i]));
+        end else if (column_mid[MID_W]) begin
+          column_high = s1_e0_high_up[i];
+        end else begin
+          column_high = s1_e0_high_down[i];
+        end
+        column_term[i][n] = {column_high, column_mid[MID_W-1:0], column_low[SPLIT_W-1:0]};
 
         if (s1_b_positive[i][n]) begin
           row_term[i][n] = multiple(s1_b_one[i], s1_b_three[i], s1_b_five[i], s1_b_seven[i], n + 1);
@@ -179,6 +221,7 @@ module vbin_coverage_lane #(
   logic [2:0]                  s2_col_hi;
   logic [2:0]                  s2_row_lo;
   logic [2:0]                  s2_row_hi;
+  logic [2:0][7:0][3:0]        s2_row_negative;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -198,6 +241,20 @@ module vbin_coverage_lane #(
     s2_row_hi <= s1_row_hi;
   end
 
+  // The sign of a row term extends over 13 bits of each of its eight
+  // corner sums. Four kept copies, each serving two columns, keep its
+  // fan-out under 50 instead of about 115.
+  for (genvar i = 0; i < 3; i++) begin : g_row_edge
+    for (genvar r = 0; r < 8; r++) begin : g_row
+      for (genvar copy = 0; copy < 4; copy++) begin : g_copy
+        (* keep *)
+        always_ff @(posedge clk) begin
+          s2_row_negative[i][r][copy] <= row_term[i][r][MULT_W-1];
+        end
+      end
+    end
+  end
+
   // ==========================================================================
   // Stage 3: corner tests
   // ==========================================================================
@@ -212,7 +269,7 @@ module vbin_coverage_lane #(
       for (int i = 0; i < 3; i++) begin
         logic [TERM_W-1:0] corner;
 
-        corner     = s2_column[i][t % 8] + TERM_W'($signed(s2_row[i][t / 8]));
+        corner     = s2_column[i][t % 8] + {{HIGH_W{s2_row_negative[i][t / 8][(t % 8) / 2]}}, s2_row[i][t / 8]};
         covered[t] = covered[t] && !corner[TERM_W-1];
       end
     end
