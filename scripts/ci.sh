@@ -1,0 +1,54 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# ci.sh: checks run on every landing
+# ==============================================================================
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+export TMPDIR=/tmp
+config=signoff/vanikoro_bin.toml
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name"
+    if "$@"; then
+        echo "--- $name: pass"
+        passed=$((passed + 1))
+    else
+        echo "--- $name: FAIL"
+        failed=$((failed + 1))
+    fi
+}
+
+# ------------------------------------------------------------------------------
+# Function: lock, design, bench and mutants on the RTL
+# ------------------------------------------------------------------------------
+
+step function signoff run $config --only lock,design,bench,mutants,coverage \
+    --out build/signoff/ci_function -j 8
+
+# ------------------------------------------------------------------------------
+# Flow through global placement
+# ------------------------------------------------------------------------------
+
+step flow make place
+
+# ------------------------------------------------------------------------------
+# Constraints and taps on the placed database
+# ------------------------------------------------------------------------------
+
+step early signoff run $config --early build/pnr/7_place.odb \
+    --out build/signoff/ci_early -j 8
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+step floorplan make check_floorplan
+step floorplan_bad_input make check_floorplan_case
+
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
