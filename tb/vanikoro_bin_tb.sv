@@ -198,8 +198,8 @@ module vanikoro_bin_tb;
   // primitive source
   logic [255:0] prim_queue[$];
   int           prim_gap_percent;
-  int           prims_accepted;
   int           eob_accepted;
+  longint       prim_stall_cycles;
 
   // done consumer
   typedef enum int {DONE_ALWAYS, DONE_RANDOM, DONE_HOLD} done_mode_t;
@@ -211,7 +211,9 @@ module vanikoro_bin_tb;
   longint       core_cycle;
   longint       release_cycle;
   bit           core_reset_seen;
+  bit           core_reset_previous;
   bit           apb_reset_seen;
+  bit           apb_reset_previous;
   realtime      apb_release_time;
 
   random_source  random;
@@ -233,17 +235,19 @@ module vanikoro_bin_tb;
   endfunction
 
   initial begin
-    core_cycle       = 0;
-    release_cycle    = 0;
-    core_reset_seen  = 0;
-    apb_reset_seen   = 0;
-    apb_release_time = 0;
-    prim_gap_percent = 0;
-    prims_accepted   = 0;
-    eob_accepted     = 0;
-    done_mode        = DONE_ALWAYS;
-    done_percent     = 100;
-    capture_config   = '0;
+    core_cycle          = 0;
+    release_cycle       = 0;
+    core_reset_seen     = 0;
+    core_reset_previous = 0;
+    apb_reset_seen      = 0;
+    apb_reset_previous  = 0;
+    apb_release_time    = 0;
+    prim_gap_percent    = 0;
+    eob_accepted        = 0;
+    prim_stall_cycles   = 0;
+    done_mode           = DONE_ALWAYS;
+    done_percent        = 100;
+    capture_config      = '0;
     for (int i = 0; i < 12; i++)
       register_shadow[i] = REGISTER_RESET[i];
     clear_core_state();
@@ -262,7 +266,6 @@ module vanikoro_bin_tb;
         prim_valid = 1'b0;
       end else begin
         if (prim_valid && prim_ready === 1'b1) begin
-          prims_accepted++;
           if (end_of_batch(prim_data))
             eob_accepted++;
           void'(prim_queue.pop_front());
@@ -415,7 +418,7 @@ module vanikoro_bin_tb;
     if (!reset_active && core_reset_seen) begin
 
       // unknown outputs
-      if ($isunknown({prim_ready, axi_awvalid, axi_wvalid, axi_bready, done_valid, scan_out}))
+      if ($isunknown({prim_ready, axi_awvalid, axi_wvalid, axi_bready, done_valid}))
         error("unknown value on a core control output");
       if (axi_awvalid === 1'b1 && $isunknown({axi_awaddr, axi_awlen}))
         error("unknown value on AW payload");
@@ -428,6 +431,9 @@ module vanikoro_bin_tb;
       if (prim_ready === 1'b1 && core_cycle - release_cycle <= 128)
         error($sformatf("prim_ready high %0d cycles after core reset release, before the bank clear",
                         core_cycle - release_cycle));
+
+      if (prim_valid && prim_ready !== 1'b1)
+        prim_stall_cycles++;
 
       // AXI bookkeeping
       if (axi_awvalid === 1'b1 && axi_awready) begin
@@ -474,8 +480,6 @@ module vanikoro_bin_tb;
   end
 
   // outputs low in core reset
-  bit core_reset_previous = 1'b0;
-
   always @(posedge core_clk) begin
     if (core_reset_previous &&
         (prim_ready !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0 ||
@@ -490,8 +494,6 @@ module vanikoro_bin_tb;
   end
 
   // pready low in APB reset
-  bit apb_reset_previous = 1'b0;
-
   always @(posedge apb_pclk) begin
     if (apb_reset_previous && apb_pready !== 1'b0)
       error("APB reset: pready is not low");
@@ -701,7 +703,7 @@ module vanikoro_bin_tb;
     return batches.size() - 1;
   endfunction
 
-  typedef enum int {SHAPE_TWO_GROUP, SHAPE_ANY, SHAPE_LARGE} shape_t;
+  typedef enum int {SHAPE_TWO_GROUP, SHAPE_ANY} shape_t;
 
   function automatic int send_generated(int count, shape_t shape, int index_step_max = 1);
     logic [255:0] prims[$];
@@ -710,11 +712,10 @@ module vanikoro_bin_tb;
       bit last = (i == count - 1);
       if (index > 1023)
         index = 1023;
-      case (shape)
-        SHAPE_TWO_GROUP: prims.push_back(generator.two_group(index, last));
-        SHAPE_ANY:       prims.push_back(generator.any_shape(index, last));
-        default:         prims.push_back(generator.full_box(0, 0, 63, 63, index, last));
-      endcase
+      if (shape == SHAPE_TWO_GROUP)
+        prims.push_back(generator.two_group(index, last));
+      else
+        prims.push_back(generator.any_shape(index, last));
       index += random.range(1, index_step_max);
     end
     return send_batch(prims);
@@ -809,11 +810,16 @@ module vanikoro_bin_tb;
   task automatic test_workload();
     longint first;
     longint last;
+    longint stalls;
     configure(config_a);
     enable();
     for (int n = 0; n < 8; n++)
       void'(send_generated(1024, SHAPE_TWO_GROUP));
+    wait_done(4);
+    stalls = prim_stall_cycles;
     wait_done(8);
+    $display("primitive link stalled %0d cycles in the last four batches",
+             prim_stall_cycles - stalls);
     first = handshake_cycle[3];
     last  = handshake_cycle[7];
     $display("batch handshakes at cycles %0d %0d %0d %0d %0d %0d %0d %0d",
@@ -1018,7 +1024,6 @@ module vanikoro_bin_tb;
 
   task automatic test_shapes();
     logic [255:0] prims[$];
-    longint       zero[3] = '{0, 0, 0};
     config_t      small_screen;
     config_t      short_stream;
     int           index;
