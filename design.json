@@ -76,8 +76,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/vanikoro_bin_func.sdc",
-      "constraints/vanikoro_bin_shift.sdc"
+      "constraints/vanikoro_bin_func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,118 @@
+# ==============================================================================
+# vanikoro_bin_shift.sdc: scan shift constraints, in ps and fF
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name apb_pclk -period 10000 [get_ports apb_pclk]
+
+set_clock_uncertainty -setup 33 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan shift, in which every scan flop takes SI and every clock gate is open
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers, loads and derates
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macros have a typical view only, which serves every corner
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late  1.10 -cell_delay $sram_cells
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# core_clk interfaces
+# ------------------------------------------------------------------------------
+
+# Every port is held to 40% of the shift period
+set core_arrival [at_mean_arrival core_clk]
+
+set core_inputs  [get_ports {prim_valid prim_data* axi_awready axi_wready axi_bresp* axi_bvalid
+                             done_ready scan_en}]
+set core_outputs [get_ports {prim_ready axi_awaddr* axi_awlen* axi_awvalid axi_wdata* axi_wlast
+                             axi_wvalid axi_bready done_valid done_slot done_bytes* done_order
+                             done_overflow done_axi_error}]
+
+# Scan chains 0 to 14
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend core_inputs  [get_ports scan_in\[$chain\]]
+    lappend core_outputs [get_ports scan_out\[$chain\]]
+}
+
+set_input_delay  {*}$core_arrival -max [expr {0.4 * 10000}] $core_inputs
+set_input_delay  {*}$core_arrival -min 0                    $core_inputs
+set_output_delay {*}$core_arrival -max [expr {0.4 * 10000}] $core_outputs
+set_output_delay {*}$core_arrival -min 0                    $core_outputs
+
+# ------------------------------------------------------------------------------
+# apb_pclk interfaces
+# ------------------------------------------------------------------------------
+
+set apb_arrival [at_mean_arrival apb_pclk]
+
+# APB register file and scan chain 15
+set apb_inputs  [get_ports {apb_paddr* apb_psel apb_penable apb_pwrite apb_pwdata* scan_in[15]}]
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[15]}]
+
+set_input_delay  {*}$apb_arrival -max [expr {0.4 * 10000}] $apb_inputs
+set_input_delay  {*}$apb_arrival -min 0                    $apb_inputs
+set_output_delay {*}$apb_arrival -max [expr {0.4 * 10000}] $apb_outputs
+set_output_delay {*}$apb_arrival -min 0                    $apb_outputs
+
+# ------------------------------------------------------------------------------
+# Asynchronous resets
+# ------------------------------------------------------------------------------
+
+# Each reset port reaches only the asynchronous pins of its two-flop reset
+# synchronizer, which releases on its own clock. Assertion is asynchronous,
+# so no hold check applies, and one core period bounds the route.
+set reset_ports [get_ports {core_rst_n apb_presetn}]
+set_max_delay 1111 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+
+# No chain crosses clocks, so these paths carry functional data only, which
+# shift never captures. They keep the bounds of the functional mode, because
+# the two shift clocks have no fixed phase to each other.
+
+# CTRL.ENABLE into the two-flop synchronizer u_enable_sync
+set enable_sync [get_cells u_enable_sync.meta*]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks apb_pclk] -to $enable_sync
+set_false_path -hold -from [get_clocks apb_pclk] -to $enable_sync
+
+# SCREEN, STREAM_LINES and the base registers into the batch controller,
+# sampled only at a batch start after the synchronized ENABLE
+set config_registers [get_cells {u_apb_regs.cfg_last_* u_apb_regs.cfg_stream_*
+                                 u_apb_regs.cfg_summary_*}]
+set_max_delay 1111 -ignore_clock_latency -from $config_registers -to [get_clocks core_clk]
+set_false_path -hold -from $config_registers -to [get_clocks core_clk]
+
+# IDLE and the Gray-coded BATCHES count into the APB synchronizers
+set status_sync [get_cells {u_apb_regs.u_sync_idle.meta* u_apb_regs.u_sync_batches.meta*}]
+set_max_delay 1111 -ignore_clock_latency -from [get_clocks core_clk] -to $status_sync
+set_false_path -hold -from [get_clocks core_clk] -to $status_sync
