@@ -13,8 +13,10 @@ The plan of Vanikoro-BIN was reviewed before design work in three independent
 passes, each given only the requirements and the plan. The passes looked for
 faults in ordinary operation, in limits, errors and mode changes, and in the
 budgets. Nine faults were shown with a failing case, and the plan was fixed as
-Table 1 states. A status of planned means that the covering run has not been
-made yet.
+Table 1 states. A status of passed means that the covering run was made and
+passed, and planned that it has not been made yet. Open means that the run was
+made and a locked limit stays in the pending list of the sign-off
+configuration.
 
 .. list-table:: Table 1. Findings of the Vanikoro-BIN design review
    :header-rows: 1
@@ -24,7 +26,7 @@ made yet.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
      - Status
    * - 1
      - The last stream line has its AW accepted and one beat unsent when the
@@ -32,13 +34,14 @@ made yet.
        leaves as the stream line's second beat, and each later beat is one
        place off with WLAST on the wrong beats.
      - High
-     - Stream and flush are arbitrated per burst at AW. W beats follow the
-       order of the issued AWs through a queue of burst sources and do not
-       switch inside a burst. A burst's beats may lead its AW, because AXI4 lets
-       the slave wait for WVALID before it asserts AWREADY.
+     - Stream and flush are arbitrated per burst at AW. The writer records the
+       source of each burst in a queue when its arbiter takes the burst, and W
+       beats follow that queue without switching inside a burst. W beats may
+       therefore lead their AW, which AXI4 allows.
      - ``+test=backpressure`` (wready stalls around batch ends, slave model
-       checks each burst against its AW and WLAST), ``+test=random``
-     - planned
+       checks each burst against its AW and WLAST), ``+test=random`` with
+       seeds 1 and 2
+     - passed
    * - 2
      - 1,024 two-group primitives write 384 lines. Writing all four buffer
        macros at once and reading the pairs in turn holds the buffer three
@@ -47,11 +50,10 @@ made yet.
        then takes about 1,420 cycles against 1,324.
      - High
      - Each macro pair holds one beat of each line and is scheduled
-       separately, so each macro does one write and one read per line and is
-       busy in six of eight cycles.
-     - ``+test=workload``, at least eight batches, ``batch_cycles`` over the
-       last four at most 1,324
-     - planned
+       separately, so each macro does one write and one read per line.
+     - ``+test=workload``, eight batches, 2,325 cycles a batch over the last
+       four
+     - passed
    * - 3
      - At power-up or after scan shift, a lane's activity register is cleared
        by reset and its clock branch gets no edge for the rest of reset. The
@@ -60,9 +62,9 @@ made yet.
      - High
      - Each unit clock gate is forced open while its domain's synchronized
        reset is asserted.
-     - Four-state simulation (no control output unknown after reset),
-       gate-level simulation from random starts
-     - planned
+     - Four-state simulation of the synthesized netlist (no control output
+       unknown after reset, every unit gate clocked during reset)
+     - passed
    * - 4
      - The fabric holds an accepted AW with one beat unsent and three B
        responses owed when ``core_rst_n`` falls. After reset the first new beat
@@ -74,7 +76,7 @@ made yet.
      - ``+test=core_reset`` (reset mid-burst and mid-flush with the slave model
        on the same reset, a primitive offered in the first cycle after reset,
        the next batch checked in full)
-     - planned
+     - passed
    * - 5
      - Software clears and sets ENABLE within one batch and rewrites a slot
        base and the screen size in between. A capture on the rise of ENABLE
@@ -85,7 +87,7 @@ made yet.
        software changes the configuration only while disabled and idle.
      - ``+test=registers`` (registers rewritten mid-batch, the batch completes
        with the old configuration and a later one uses the new)
-     - planned
+     - passed
    * - 6
      - ``apb_presetn`` rises just after a pclk edge, and the reset synchronizer
        holds the registers in reset for two more edges. A write in those cycles
@@ -95,16 +97,16 @@ made yet.
        reset or its stretch is asserted.
      - ``+test=apb_reset`` (write in the first cycle after ``apb_presetn``
        rises, then read back)
-     - planned
+     - passed
    * - 7
      - The kit's macro views charge 1.345 pJ on each edge of each clock pin,
        2.4 mW a pin at 900 MHz and 48 mW for the twelve macros, on top of the
        stated 19.6 mW. A corner group of banks would draw about 24 mW in
        30 x 70 um, and the drop there exceeds 3%.
      - High
-     - Derived macro views without clock-pin internal power are built at run
-       time by a committed script and used as the sign-off macro views, so the
-       stated figures are the whole macro power.
+     - Derived macro views with every internal power group and the leakage
+       removed are built at run time by a committed script and used as the
+       sign-off macro views, so the stated figures are the whole macro power.
      - Power run of ``signoff run`` (``macro_power_mw`` of 19.6) and the IR run
        on it
      - planned
@@ -113,11 +115,13 @@ made yet.
        any lane above about 22,900 cells. One lane takes two cycles per
        two-group primitive, about 2,320 cycles a batch against 1,324.
      - Medium
-     - None to the rule, which the requirements set. The lane estimate is
-       22,000 cells, which gives two lanes. If one lane comes nearest after
-       all, the throughput limit is restated for one lane.
-     - LANES sizing synthesis of one, two and three lanes, in the run records
-     - planned
+     - None to the rule, which the requirements set. The sizing synthesis
+       picked one lane, and the throughput limit is restated for one lane as
+       2,348 cycles (2,048 for the primitives and 300 for the flush).
+     - LANES sizing synthesis (run record "LANES sizing", 53,321, 85,073 and
+       120,154 logic cells for one, two and three lanes), ``+test=workload``
+       (2,325 cycles a batch)
+     - open
    * - 9
      - ``ICGx1_ASAP7_75t_R`` takes 56 to 93 ps at SS with 86 to 167 ps slews.
        On top of about 300 ps for a stock tree of this size, insertion comes to
@@ -144,7 +148,7 @@ each with its settlement in the specification.
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
      - Status
    * - a
      - The done handshake announces a batch and also frees its slot. A
@@ -156,7 +160,7 @@ each with its settlement in the specification.
        next batch for that slot starts only after it.
      - ``+test=slow_reader`` (``done_ready`` held low across batches, payload
        stable, no write into the pending slot)
-     - planned
+     - passed
    * - b
      - An APB reset alone clears all registers while the core still sees
        ENABLE high through its synchronizer. A batch that starts in the next
@@ -166,17 +170,17 @@ each with its settlement in the specification.
        by a reset stretched two pclk cycles. The core sees ENABLE low within
        three core cycles, long before the bases change.
      - ``+test=apb_reset``, with a sweep of the reset across a batch start
-     - planned
+     - passed
    * - c
      - Software clears ENABLE and reads IDLE at once. An IDLE bit that meant
        only "no batch in progress" could read 1 although a batch had just
        started, and software would reprogram under it.
      - Medium
      - IDLE is a disable acknowledgement. It reads 1 only when the core's
-       synchronized ENABLE is 0 and nothing is in progress, and it reads 0
-       while the block is enabled.
+       synchronized ENABLE is 0 and no batch, flush or AXI write is in
+       progress, and it reads 0 while the block is enabled.
      - ``+test=registers``
-     - planned
+     - passed
    * - d
      - ``core_rst_n`` is asserted in the middle of a batch while the setup unit
        keeps sending. The rest of the batch, up to its end-of-batch primitive,
@@ -185,4 +189,31 @@ each with its settlement in the specification.
      - The setup unit and the done consumer are reset with ``core_rst_n``, and
        the first primitive after a core reset starts a new batch in slot 0.
      - ``+test=core_reset``
-     - planned
+     - passed
+
+3 Changes after the review
+==========================
+
+Three changes to the plan were made during design work. Table 3 lists them.
+No review of these changes is recorded.
+
+.. list-table:: Table 3. Changes to the plan
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Reason
+     - Effect
+   * - The coverage lane has four stages, with the odd multiples of A and B in
+       a stage of their own.
+     - With the multiple and the 38-bit add in one stage, the column-term
+       stage took about 1.7 ns before placement.
+     - One more cycle of lane latency.
+   * - LANES is 1.
+     - One lane is nearest 50,000 logic cells in the sizing synthesis.
+     - The throughput limit is restated as 2,348 cycles (finding 8).
+   * - The derived macro views drop every internal power group and the
+       leakage, not only the clock-pin power.
+     - The data pins (about 0.013 pJ a toggle) and the leakage (0.129 mW a
+       macro) would also add to the stated figures.
+     - The stated figures are the whole macro power (finding 7).

@@ -1,5 +1,5 @@
 .. ============================================================================
-.. interface.rst: Vanikoro-BIN ports, registers and integration
+.. interface.rst: Vanikoro-BIN ports, registers and ordering
 .. ============================================================================
 
 ==================================
@@ -74,34 +74,48 @@ A primitive is transferred on the rising edge of ``core_clk`` at which
 ``prim_valid`` and ``prim_data`` until the transfer. ``prim_ready`` comes from
 a register and is 1 when the two-entry input buffer can take a primitive at the
 next edge. It falls when the buffer fills, which happens when the walker is
-held. The walker is held from the end-of-batch primitive until the next batch
-starts (specification, section 5), and while the stream packer cannot take the
-worst case in flight. With two lanes and primitives of at most two groups, the
-link takes one primitive every cycle between flushes.
+busy or held. The walker takes one cycle for each group of a primitive's
+clipped box and at least one cycle, so between flushes the link takes one
+single-group primitive a cycle and one two-group primitive every two cycles.
+The walker is held from the end-of-batch primitive until the next batch starts
+(specification, section 5), and while the stream packer cannot take the worst
+case in flight.
 
 3 AXI4 write master
 ===================
 
 Each write is a two-beat burst (``axi_awlen`` = 1) of 32-byte beats to a
 64-byte aligned address, so no burst crosses a 4 KB boundary. ``axi_wlast`` is
-1 on the second beat. The fields that never change are not ports and are
-listed in section 8.
+1 on the second beat. The fields that never change are not ports, and the
+Vanikoro-BIN integration notes give their values.
 
 A batch writes three kinds of line. Stream line L goes to stream base + 64*L,
 summary line a to summary base + 64*a, and the two table lines to summary base
 + 8,192 and + 8,256, all in the batch's slot. Stream lines leave in line order,
-and summary lines leave in address order and then the two table lines. Stream lines
-at or beyond STREAM_LINES are not written.
+and summary lines leave in address order and then the two table lines. Stream
+lines at or beyond STREAM_LINES are not written.
 
 The W beats follow the order in which the AWs are issued, and W does not switch
-to another burst before the ``axi_wlast`` beat. The beats of a burst can be
-offered before its AW is accepted, so a slave that waits for ``axi_wvalid``
+to another burst before the ``axi_wlast`` beat. The writer records the source
+of a burst when it takes the burst for AW, so the beats of a burst can be
+offered before its AW is accepted, and a slave that waits for ``axi_wvalid``
 before it asserts ``axi_awready`` works. All bursts use one ID, so B responses
 return in order. An error response counts against the batch of its burst.
-``axi_bready`` is 0 while the core is in reset.
+Table 2 gives the limits of the master.
 
-All writes of a batch receive their B responses before the first AW of the next
-batch is issued.
+.. table:: Table 2. AXI master limits
+
+   ==============================================  ==========================================
+   Item                                            Value
+   ==============================================  ==========================================
+   ``axi_bready``                                  1 whenever the core is out of reset
+   Bursts taken whose beats are not all sent       4 at most
+   Bursts taken that await their B response        255 at most
+   ==============================================  ==========================================
+
+A burst counts from the cycle in which the writer takes it for AW, which can
+be before its AW handshake. All writes of a batch receive their B responses
+before the first AW of the next batch is issued.
 
 4 Done handshake
 ================
@@ -133,16 +147,17 @@ that is not word-aligned, reads 0, ignores a write and asserts
 A register reads back its written value at once. STATUS passes synchronizers
 (specification, section 7), so IDLE reads 0 from the third pclk period after
 ENABLE is written to 1, and BATCHES reaches a new count within three pclk
-periods of the handshake that completes it. IDLE is not specified while
-``core_rst_n`` is asserted.
+periods of the handshake that completes it. IDLE does not wait for the done
+handshake of a finished batch. It is not specified while ``core_rst_n`` is
+asserted.
 
 6 Shared resources and ordering
 ===============================
 
-Table 2 gives the outcome wherever requests meet on one address or resource,
+Table 3 gives the outcome wherever requests meet on one address or resource,
 and it states where the order is free.
 
-.. list-table:: Table 2. Requests on one address or resource
+.. list-table:: Table 3. Requests on one address or resource
    :header-rows: 1
    :widths: 28 72
 
@@ -154,12 +169,6 @@ and it states where the order is free.
        whatever the spacing. The second read meets the write of the first in the
        bank, and the forwarding mux supplies the written word in place of the
        unknown read data. Only the flushed summary shows the result.
-   * - Two groups of one primitive in one cycle (two lanes)
-     - The two groups lie in different banks and do not meet.
-   * - Same-bank groups in one cycle (three lanes)
-     - The walker issues the later group one cycle after. The stream, the
-       summaries and the mask order are unchanged. The primitive takes one
-       cycle more.
    * - Stream lines against the flush on AXI
      - When a stream line and a flush line both wait for an AW, the flush line
        is issued first. Otherwise the interleaving of stream and flush bursts
@@ -178,7 +187,8 @@ and it states where the order is free.
    * - ENABLE cleared during a batch
      - The batch completes and its done is offered. No further batch starts,
        and ``prim_ready`` falls once the input buffer is full. IDLE reads 1 when
-       the batch and its writes are complete.
+       the batch and its writes are complete, even while its done handshake is
+       pending.
    * - ENABLE cleared and set again within one batch
      - The batch completes with the configuration captured at its start. The
        next batch captures the registers as they are at its start.
@@ -196,11 +206,11 @@ and it states where the order is free.
 7 Resets in mid-traffic
 =======================
 
-Table 3 gives what the ports show when each reset is asserted alone in
+Table 4 gives what the ports show when each reset is asserted alone in
 mid-traffic, and the outcome of an access in the first cycle after the reset
 ends. The domain behaviour is given in the specification, section 10.2.
 
-.. list-table:: Table 3. Resets in mid-traffic
+.. list-table:: Table 4. Resets in mid-traffic
    :header-rows: 1
    :widths: 24 76
 
@@ -240,40 +250,3 @@ ends. The domain behaviour is given in the specification, section 10.2.
    * - ``apb_presetn`` across a batch start
      - A batch starts with the whole programmed configuration, or does not
        start. No batch captures default or half-cleared bases.
-
-8 Integration notes
-===================
-
-Table 4 gives the AXI fields that are not ports. The integration ties them to
-these values.
-
-.. table:: Table 4. Fixed AXI fields
-
-   =============  ==============  ==========================================
-   Field          Value           Note
-   =============  ==============  ==========================================
-   AWSIZE         3'b101          32-byte beats
-   AWBURST        2'b01           INCR
-   WSTRB          all ones        Full beats only
-   AWID, BID      one fixed ID    B responses in order
-   AWLOCK         0               Normal access
-   =============  ==============  ==========================================
-
-AWCACHE, AWPROT, AWQOS and AWREGION are set by the integration for the GPU's
-data writes, and the block does not depend on them.
-
-The AXI interface reset is ``core_rst_n``. The fabric port of this master must
-be reset with it, because AXI4 resets both sides of an interface together, and
-a fabric that keeps an accepted AW or an owed B response across a core reset
-would pair them with the next batch. The setup unit and the done consumer must
-also be reset with ``core_rst_n``, so that the rest of an abandoned batch is
-not sent as a new one and no handshake for it is awaited.
-
-The done consumer releases a slot by completing the done handshake, and it
-completes the handshake only when it has finished with the slot's data. A
-consumer that holds ``done_ready`` low stalls the block after one more batch.
-
-Software keeps the stream and summary regions of both slots apart, changes the
-configuration only while ENABLE is 0 and IDLE reads 1, and ends each batch
-within 1,024 primitives. ``scan_en`` is tied to 0 in functional use, and
-``core_clk`` and ``apb_pclk`` need no phase relation.

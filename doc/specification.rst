@@ -10,9 +10,9 @@ Vanikoro-BIN Tile Binner Specification
 ========
 
 Vanikoro-BIN is the tile binner of a mobile GPU geometry front end. The GPU
-has two geometry front ends, each with one binner. The block takes one set-up
-primitive per core cycle, finds the 32x32-pixel tiles that the primitive may
-touch, and appends the primitive once to a shared stream as a header and one
+has two geometry front ends, each with one binner. The block takes set-up
+primitives on a 256-bit link, finds the 32x32-pixel tiles that each primitive
+may touch, and appends the primitive once to a shared stream as a header and one
 64-bit tile mask for each covered tile group. It also keeps per-tile summary
 bitmaps with one bit per 64-primitive chunk, which tile readers use to skip
 chunks that miss their tile. At the end of each batch of up to 1,024
@@ -23,8 +23,8 @@ handshake announces the batch.
 The block is one flat level, ``vanikoro_bin``, implemented on ASAP7 with RVT
 and LVT cells only. No SLVT cell is used. The core runs at 900 MHz (1.111 ns)
 on ``core_clk``, and the register file runs on ``apb_pclk`` at 100 MHz,
-asynchronous to the core. The block holds about 50,000 standard cells and 12
-SRAM macros. Synthesis uses OpenROAD-flow-scripts, and the stages from
+asynchronous to the core. The synthesized block holds 53,321 logic cells and
+12 SRAM macros. Synthesis uses OpenROAD-flow-scripts, and the stages from
 floorplan to GDS are the project's Tcl scripts.
 
 The screen is up to 2048x2048 pixels, which is 64x64 tiles or 8x8 tile groups
@@ -33,52 +33,91 @@ group is t = 8*r + c, where r and c are the row and column inside the group.
 Tile column TC covers pixels x = 32*TC to 32*TC + 31.
 
 Primitives enter on the north edge and pass the input buffer, the group walker
-and the coverage lanes. The masks then feed two paths. The stream path runs
+and the coverage lane. The masks then feed two paths. The stream path runs
 through the stream packer and the write-combining buffer to the AXI master on
 the south edge. The summary path runs through the summary merge into the
 summary banks, which the flush engine reads and clears at batch end. Table 1
 lists the units. Each module has the ``vbin_`` prefix and one file.
 
-.. table:: Table 1. Units and cell estimates
+.. table:: Table 1. Units
 
-   ===================  ===============================  ==================================================  ===========
-   Unit                 Modules                          Function                                            Cells
-   ===================  ===============================  ==================================================  ===========
-   Group walker         ``vbin_prim_in``,                Two-entry skid buffer with a registered             3,400
+   ===================  ===============================  ==================================================
+   Unit                 Modules                          Function
+   ===================  ===============================  ==================================================
+   Group walker         ``vbin_prim_in``,                Two-entry skid buffer with a registered
                         ``vbin_group_walker``            ``prim_ready``. Clips the box to the screen,
                                                          walks its groups in raster order, LANES groups a
                                                          cycle, and computes the edge values at each group
                                                          origin.
-   Coverage lanes       ``vbin_coverage_lane`` x LANES   Three stages. Column and row terms, 192 corner      22,000 each
-                                                         tests, then the 64-bit mask and its empty flag.
-   Stream packer        ``vbin_stream_packer``           Packets, line assembly, write-combining buffer,     4,500
+   Coverage lanes       ``vbin_coverage_lane`` x LANES   Four stages (section 1.1) from the group's edge
+                                                         values to its 64-bit mask and empty flag.
+   Stream packer        ``vbin_stream_packer``           Packets, line assembly, write-combining buffer,
                                                          line reads to the AXI master.
-   Summary merge        ``vbin_summary_merge``           One read-modify-write pipeline per bank.            3,600
-   Flush engine         ``vbin_flush_engine``,           Batch control, flush, done port. AXI channels and   2,700
+   Summary merge        ``vbin_summary_merge``           One read-modify-write pipeline per bank.
+   Flush engine         ``vbin_flush_engine``,           Batch control, flush, done port. AXI channels and
                         ``vbin_axi_writer``              arbitration between stream and flush.
-   APB register file    ``vbin_apb_regs``                Registers, reset stretch, status crossings.         1,500
-   ===================  ===============================  ==================================================  ===========
+   APB register file    ``vbin_apb_regs``                Registers, reset stretch, status crossings.
+   ===================  ===============================  ==================================================
 
-The coverage lanes set the size of the block. LANES is a top-level parameter
-from 1 to 3, planned at 2. It is fixed after the first synthesis at the value
-whose cell count comes nearest 50,000. The count is that of the synthesized
-netlist without buffers and ties, from the synthesis settings used for timing
-closure. With 15,700 cells outside the lanes and 22,000 in each lane, two lanes
-give 59,700 cells and one lane 37,700, so two lanes are chosen as long as a
-lane stays below about 22,900 cells. If one lane comes nearest after all, the
-throughput limit of section 8 is restated for one lane, because the
-requirements tie the rate to two lanes.
+1.1 Coverage lane
+-----------------
 
-Inside a lane only the column and row terms fan out, each to eight corner
-tests. No edge coefficient is broadcast to all 192 tests.
+A lane evaluates the three edges at the corners of the 64 tiles of one group
+and takes a new group every cycle. Terms are kept in units of 32 pixels, so the
+column and row terms are small multiples of A and B. Table 2 gives the four
+stages.
+
+.. table:: Table 2. Coverage lane stages
+
+   =====  ========================================================================
+   Stage  Work
+   =====  ========================================================================
+   S1     Odd multiples 3A, 5A, 7A, 3B, 5B and 7B of each edge
+   S2     Eight column terms per edge, each a selected multiple of A added in one
+          add to the edge value at the group origin (E0), and eight row terms per
+          edge, each a selected multiple of B
+   S3     192 corner tests, each the sign of a column term plus a row term, ANDed
+          over the three edges for each of the 64 tiles
+   S4     Clip to the box inside the group, 64-bit mask and empty flag
+   =====  ========================================================================
+
+The multiples are formed in a separate stage because the column-term stage
+took about 1.7 ns before placement when the multiple and the 38-bit add shared
+one stage. Only the column and row terms fan out, each to eight corner tests, and no
+edge coefficient is broadcast to all 192 tests.
+
+1.2 Size and LANES
+------------------
+
+LANES is a top-level parameter from 1 to 3. It was fixed after the first
+synthesis at the value whose count of logic cells (the synthesized netlist
+without buffers and ties) comes nearest 50,000, with the timing-driven
+synthesis settings of the run record "Synthesis settings for timing closure".
+Table 3 gives the counts from the run record "LANES sizing".
+
+.. table:: Table 3. Synthesized size by LANES
+
+   =====  ===========  =========  ===================
+   LANES  Logic cells  All cells  Cell area (um2)
+   =====  ===========  =========  ===================
+   1      53,321       57,063     6,961.7
+   2      85,073       91,553     10,850.7
+   3      120,154      128,116    14,911.9
+   =====  ===========  =========  ===================
+
+One lane comes nearest, so LANES is 1. A lane takes 31,750 to 35,080 logic
+cells and the rest of the block 21,570, against the 22,000 and 15,700
+estimated in the Vanikoro-BIN architecture, section 3.2. The requirements tie
+the throughput limit to two lanes, so the limit is restated for one lane in
+section 8.
 
 2 Primitive
 ===========
 
 Triangle setup sends one primitive per transfer on the 256-bit ``prim_data``
-bus. Table 2 gives its fields.
+bus. Table 4 gives its fields.
 
-.. table:: Table 2. Primitive fields (``prim_data``)
+.. table:: Table 4. Primitive fields (``prim_data``)
 
    ============  ===================================================
    Bits          Field
@@ -127,9 +166,9 @@ offset 8*w from the slot's stream base. A primitive with N non-empty groups is
 written as ceil(N/8) packets. Each packet is a header word followed by one to
 eight mask words, with the groups in walk order. A primitive with N = 0 writes
 nothing. The packets of one primitive are contiguous, and primitives appear in
-arrival order. Table 3 gives the header.
+arrival order. Table 5 gives the header.
 
-.. table:: Table 3. Packet header word
+.. table:: Table 5. Packet header word
 
    ============  =========================================================
    Bits          Field
@@ -154,21 +193,21 @@ times the number of words written before padding, in bytes.
 
 A primitive of at most two groups takes at most three words. A batch of 1,024
 such primitives therefore writes at most 3,072 words, which is 24 KB, 384 lines
-or 768 beats in 1,024 cycles. The largest primitive covers 64 groups and takes
-72 words, so a batch of 1,024 primitives writes at most 589,824 bytes. This
-bound sets the 20-bit width of ``done_bytes`` and of the chunk offsets.
+or 768 beats. The largest primitive covers 64 groups and takes 72 words, so a
+batch of 1,024 primitives writes at most 589,824 bytes. This bound sets the
+20-bit width of ``done_bytes`` and of the chunk offsets.
 
 The write-combining buffer holds 256 lines in four 256x128 single-port macros.
 A line is striped over the four macros at one address, 16 bytes in each.
 Macros 0 and 1 form pair 0 and hold beat 0 of each line, and macros 2 and 3
 form pair 1 and hold beat 1. Each pair is scheduled on its own, and writes its
 half line in any cycle in which it is not reading. Each macro then does one
-write and one read per line. At the worst sustained rate of three lines in
-eight cycles, each pair is busy in six of the eight cycles. A schedule that
-writes all four macros together and reads them pair by pair needs nine cycles
-for those three lines and cannot keep up. The buffer also absorbs AXI
-back-pressure. The walker is held when the buffer cannot take the worst case
-still in flight from the walker and the lanes.
+write and one read per line. A schedule that writes all four macros together
+and reads them pair by pair would hold the buffer three cycles a line. With
+one lane the stream is fastest for one-group primitives, at two words a cycle
+or one line in four cycles, and each pair is then busy in half of the cycles.
+The buffer also absorbs AXI back-pressure. The walker is held when the buffer
+cannot take the worst case still in flight from the walker and the lane.
 
 4 Summaries and chunk offsets
 =============================
@@ -205,9 +244,9 @@ The chunk-offset table follows the summaries in two lines, at summary base +
 8,192 and + 8,256. It holds 32-bit little-endian entries. Entry k (k = 0 to 15)
 sits at byte 4*k of line 0, entry 16 at byte 0 of line 1, and the other bytes
 are zero. Each entry is a byte offset from the slot's stream base, and bits
-31:20 are zero. The entries are set in arrival order. When a primitive of chunk c is
-taken, each entry k <= c not yet set receives the current stream offset (the
-place where its first packet goes or would go). At batch end each entry still
+31:20 are zero. The entries are set in arrival order. When a primitive of
+chunk c is taken, each entry k <= c not yet set receives the current stream
+offset (the place where its first packet goes or would go). At batch end each entry still
 unset receives the end offset, and entry 16 is the end offset.
 
 5 Batches
@@ -235,16 +274,18 @@ burst. The two table lines follow once the stream offsets are final. The flush
 sends 260 beats in all.
 
 Stream lines and flush lines share the AXI master by bursts. The arbiter
-chooses at each AW, and the flush wins when both wait. A burst has two
-beats, and W beats leave in the order in which the AWs were issued. W never
-switches source inside a burst, because AXI4 pairs W beats with AWs in order.
-The beats of a burst can be offered before its AW is accepted, because AXI4
-allows the slave to wait for WVALID before it asserts AWREADY.
+chooses at each AW, and the flush wins when both wait. The writer records the
+source of each burst in a queue when the arbiter takes the burst, and W beats
+follow that queue, which is the AW order. W never switches source inside a
+burst, because AXI4 pairs W beats with AWs in order. The source is recorded
+before the AW handshake, so the beats of a burst can lead its AW, as AXI4
+allows (a slave may wait for WVALID before it asserts AWREADY). The limits on
+bursts in flight are given in the Vanikoro-BIN interface, section 3.
 
-When all bursts of the batch have their B responses, the done payload of Table 4
+When all bursts of the batch have their B responses, the done payload of Table 6
 is offered with ``done_valid`` and held stable until ``done_ready``.
 
-.. table:: Table 4. Done payload
+.. table:: Table 6. Done payload
 
    ==================  =====  ==========================================================
    Port                Bits   Meaning
@@ -269,10 +310,10 @@ sets ``done_order``, and its offsets and byte count are not specified.
 6 Errors
 ========
 
-Errors are recorded in the done payload and never stop the block. Table 5
+Errors are recorded in the done payload and never stop the block. Table 7
 lists them.
 
-.. table:: Table 5. Errors
+.. table:: Table 7. Errors
 
    =====================  ===================================  ====================================================
    Error                  Cause                                Effect
@@ -291,10 +332,10 @@ lists them.
 7 Registers
 ===========
 
-The register file is a 32-bit APB completer with zero wait states. Table 6
+The register file is a 32-bit APB completer with zero wait states. Table 8
 gives the map. Unused bits read 0.
 
-.. table:: Table 6. Register map
+.. table:: Table 8. Register map
 
    =======  =================  ======  ===========================================  ==========
    Offset   Name               Access  Fields                                       Reset
@@ -318,9 +359,10 @@ region of slot s is STREAM_LINES lines from STREAM_BASEs, and its summary
 region is 8,320 bytes from SUMMARY_BASEs. Software must keep the four regions
 apart.
 
-IDLE is a disable acknowledgement. It reads 1 only while the synchronized
-ENABLE in the core is 0 and no batch, flush or AXI write is in progress, and it
-reads 0 during enabled operation. BATCHES is the number of completed done
+IDLE is a disable acknowledgement. It reads 1 when the synchronized ENABLE in
+the core is 0 and no batch, flush or AXI write is in progress, and it reads 0
+during enabled operation. A finished batch that only waits for its done
+handshake does not hold IDLE at 0. BATCHES is the number of completed done
 handshakes since core reset, modulo 65,536, and it crosses to the APB domain in
 Gray code. Both fields pass two-flop synchronizers, so a read shows the core
 state of two to three pclk periods earlier.
@@ -333,40 +375,45 @@ pclk periods before that start, and the captured value is undefined otherwise.
 8 Throughput
 ============
 
-The throughput limit is 1,324 core cycles per batch, averaged over the last
-four of at least eight batches. Each batch holds 1,024 primitives of two
+The walker issues one group a cycle, which is the sustained rate of the block.
+A primitive takes one cycle for each group of its clipped box and at least one
+cycle, so only single-group primitives pass at one primitive a cycle.
+
+The throughput figure is the mean number of core cycles per batch over the
+last four of at least eight batches. Each batch holds 1,024 primitives of two
 groups each, the AXI slave is always ready with B at once, and the done
 payload is accepted at once. The testbench prints the figure as
-``FIGURE batch_cycles N``. Table 7 derives the limit and its margins for two
-lanes.
+``FIGURE batch_cycles N``. Table 9 derives the limit for one lane.
 
-.. table:: Table 7. Batch budget, two lanes
+.. table:: Table 9. Batch budget, one lane
 
    ===========================================  ===============  =====================
    Item                                         Cycles           Load
    ===========================================  ===============  =====================
-   Primitive link, one primitive a cycle        1,024            one walker step each
-   Stream, 384 lines of 2 beats                 768 beats        75% of the W bus
-   Write-combining pair, 384 writes and reads   768 per pair     6 of 8 cycles
+   Primitive walk, two cycles a primitive       2,048            one group a cycle
+   Stream, 384 lines of 2 beats                 768 beats        38% of the W bus
+   Write-combining pair, 384 writes and reads   768 per pair     3 of 8 cycles
    Flush, 128 summary and 2 table lines         260              one beat a cycle
    Drain, last B, done and next start           40 at most       remainder
-   Batch                                        1,324            limit
+   Batch                                        2,348            limit
    ===========================================  ===============  =====================
 
-The flush and the cycles around it must stall the primitive link for at most
-300 cycles. Over a whole batch the W bus carries 1,028 beats in 1,324 cycles.
-With one lane a two-group primitive takes two cycles, so the primitives alone
-take 2,048 cycles. The next batch waits for the last B response of the one
-before, so the latency of a real fabric adds to the batch time once per batch.
+The flush and the cycles around it must stall the walker for at most 300
+cycles. The workload run of the sign-off bench check measured 2,325 cycles per
+batch, 23 below the limit. The requirements and the locked sign-off limit state
+1,324 cycles, which is the rate of two lanes. One lane cannot meet it, and the
+locked limit stays open in the pending list of the sign-off configuration with
+this reason. The next batch waits for the last B response of the one before,
+so the latency of a real fabric adds to the batch time once per batch.
 
 9 Memories
 ==========
 
-Table 8 lists the macros. Each is instantiated only inside its wrapper. The
+Table 10 lists the macros. Each is instantiated only inside its wrapper. The
 kit ships no usable simulation model for either macro, so the project's models
 have the LEF's pins and a read latency of one cycle.
 
-.. table:: Table 8. Macros
+.. table:: Table 10. Macros
 
    ========================  =======================  =====  ========  ==============  =====================  =========
    Use                       Macro                    Count  Words x   Size (um)       Ports                  IR power
@@ -383,16 +430,16 @@ and figures that rest on them are estimates.
 
 The requirements take each macro at a fixed power for the IR-drop analysis,
 which is 4 x 2.5 mW + 8 x 1.2 mW = 19.6 mW for the twelve macros. Sign-off adds
-these figures to each instance. The kit's views also charge 1.345 pJ on each
-edge of each macro clock pin, which is 2.42 mW a pin at 900 MHz. The twelve
-macros have 20 clock pins (one on each buffer macro, ``rclk`` and ``wclk`` on
-each bank), so the views would add 48.4 mW and the analysis would see about
-68 mW. A corner group of four banks would then draw about 24 mW in an area of
-about 30 x 70 um, and the drop there exceeds 3%. The flow therefore derives, at
-build time, views of both macros without clock-pin internal power, and names
-them as the sign-off macro views. The derived views are run-time copies
-outside the repository, written by a committed script. The power run must
-report ``macro_power_mw`` of 19.6.
+these figures to each instance, so they must be the whole macro power. The
+kit's views carry further power. Each macro clock pin is charged 1.345 pJ
+an edge, which is 2.42 mW a pin at 900 MHz and 48 mW for the 20 clock pins
+(one on each buffer macro, ``rclk`` and ``wclk`` on each bank). The data pins
+add about 0.013 pJ a toggle, and the leakage is 0.129 mW a macro. The flow
+therefore derives both macros' Liberty views at build time with every
+``internal_power`` group and the leakage removed, and names them as the
+sign-off macro views. The derived views are run-time copies outside the
+repository, written by a committed script. The power run must report
+``macro_power_mw`` of 19.6.
 
 10 Clocks, resets and test
 ==========================
@@ -400,11 +447,11 @@ report ``macro_power_mw`` of 19.6.
 10.1 Modes and constraints
 --------------------------
 
-Table 9 gives the two modes. Setup uncertainty is 33 ps and hold uncertainty
+Table 11 gives the two modes. Setup uncertainty is 33 ps and hold uncertainty
 8 ps for both clocks in both modes. Setup and hold are checked at SS (0.63 V,
 100 C) and FF, with 5% OCV, and power and IR drop at TT.
 
-.. table:: Table 9. Modes
+.. table:: Table 11. Modes
 
    ======  ==========  ======================================  ============
    Mode    core_clk    apb_pclk                                Case
@@ -413,12 +460,12 @@ Table 9 gives the two modes. Setup uncertainty is 33 ps and hold uncertainty
    shift   10 ns       10 ns                                   scan_en = 1
    ======  ==========  ======================================  ============
 
-Table 10 gives the port budgets in the func mode. Each input is driven by
+Table 12 gives the port budgets in the func mode. Each input is driven by
 ``BUFx4_ASAP7_75t_R`` and each output is loaded with 10 fF, about 50 um of wire
 and a few pins. In the shift mode each port is held to 40% of the 10 ns
 period.
 
-.. table:: Table 10. Port budgets, func mode
+.. table:: Table 12. Port budgets, func mode
 
    ====================  ==========  ============  ============  =======================================
    Interface             Clock       Input delay   Output delay  Reason
@@ -445,7 +492,9 @@ crossing is bounded in the constraints with a written reason.
 
 Each domain has an asynchronous reset, which passes a two-flop reset
 synchronizer in that domain (``vbin_reset_sync``). The synchronized reset
-asserts at once and releases on the second clock edge. The other flip-flops
+asserts at once and releases on the second clock edge. The two flip-flops of
+each synchronizer are set asynchronously while the reset port is low, and they
+are the only flip-flops with an asynchronous input. The other flip-flops
 reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
 reset. Each unit clock gate is forced open while the domain's synchronized
 reset is asserted, so that the reset reaches the flip-flops behind it.
@@ -474,15 +523,16 @@ No port accepts a transfer while the logic behind it is in reset.
 10.3 Clock gating and insertion delay
 -------------------------------------
 
-Clocks are gated at two levels. Each unit branch of the core (each lane, the
+Clocks are gated at two levels. Each unit branch of the core (the lane, the
 walker, the packer and the merge) has one clock gate near the root of the tree,
 which the unit's activity opens. The gate is ``ICGx8DC_ASAP7_75t_L`` behind
-``vbin_clock_gate``, with its test enable on ``scan_en``. Synthesis adds
-register-level gates below. With no primitives only the input buffer, the
-control state machines and the APB domain are clocked, which is how the idle
-target of 15% is met. The root gating follows the gated domain
-buffers described in "Pentium 4 (Part 1): The Clock Factory" (notes from ISSCC
-2001).
+``vbin_clock_gate``, with its test enable on ``scan_en``. Below them synthesis
+inserts register-level gates (``ICGx1_ASAP7_75t_L``) for groups of four
+flip-flops or more, 44 in the one-lane netlist. With no primitives only the
+input buffer, the control state machines and the APB domain are clocked, which
+is how the idle target of 15% is to be met. The root gating follows the gated
+domain buffers described in "Pentium 4 (Part 1): The Clock Factory" (notes
+from ISSCC 2001).
 
 Insertion delay from ``core_clk`` to each register and macro clock pin must be
 350 ps or less at SS and FF. It is budgeted as about 80 ps from the west pin to
@@ -497,74 +547,118 @@ M5 and M6.
 10.4 Scan
 ---------
 
-Flip-flops are scan-replaced after synthesis. The flip-flops of the two reset
-synchronizers have an asynchronous set and reset and no scan version, so they
-stay out of the chains. There are 16 chains, 15 in the core domain and one in
-the APB domain, so no chain crosses clocks and none needs a lockup latch. No
-chain ends on the first stage of a synchronizer.
+Every flip-flop except the four of the reset synchronizers is replaced by its
+SDFH scan version before placement, and the chains are stitched by location
+after placement. There are 16 chains, 15 in the core domain and one in the APB
+domain, so no chain crosses clocks and none needs a lockup latch. No chain ends
+on the first stage of a synchronizer. Table 13 gives the chains of the
+one-lane placed database.
+
+.. table:: Table 13. Scan chains
+
+   ========  ==========  ====================
+   Chains    Clock       Flip-flops per chain
+   ========  ==========  ====================
+   0         core_clk    533
+   1 to 14   core_clk    532
+   15        apb_pclk    235
+   ========  ==========  ====================
+
+An SDFH flip-flop has only an inverted output (QN), which drives the scan input
+of the next flip-flop, so the data inverts at each flip-flop along a chain.
+Shift patterns must allow for this.
 
 11 Floorplan
 ============
 
 The outline is a rectangle at 1.3:1, wider than tall, with a starting
-utilization of 54%. The core area is the synthesized standard-cell area plus
-the macro area, divided by 0.54. Table 11 derives it from the estimate of
-9,300 um2 of cells after scan and repair. The outline is fixed at RTL freeze
-from the synthesized figure, which replaces this estimate.
+utilization of 54%. The core area is the standard-cell area of the synthesized
+netlist plus the macro area (LEF outlines), divided by 0.54. The floorplan
+stage rounds the width to whole 0.432 um steps and the height to whole 0.54 um
+row pairs. Table 14 derives the outline from the one-lane synthesis, and the
+floorplan stage reports the same figures. The outline becomes fixed at RTL
+freeze.
 
-.. table:: Table 11. Outline
+.. table:: Table 14. Outline
 
-   ============================================  ================
+   ============================================  ======================
    Item                                          Value
-   ============================================  ================
-   Standard cells, estimate                      9,300 um2
+   ============================================  ======================
+   Standard cells, synthesized                   6,961.7 um2
    Write-combining macros, 4 x 16.72 x 84.0      5,617.9 um2
    Summary banks, 8 x 8.36 x 33.6                2,247.2 um2
-   Cells and macros                              17,165 um2
-   Core at 54%                                   31,787 um2
-   Core width, sqrt(31,787 x 1.3)                203.3 um
-   Core height                                   156.4 um
-   ============================================  ================
+   Cells and macros                              14,826.8 um2
+   Core at 54%                                   27,457 um2
+   Core width, sqrt(27,457 x 1.3), rounded       188.784 um
+   Core height, rounded                          145.260 um
+   Aspect                                        1.2996
+   Starting utilization                          54.07%
+   Core-to-die margin                            4.32 um
+   Die                                           197.424 x 153.900 um
+   ============================================  ======================
 
-Table 12 gives the pins by edge. North and south pins are on M5 and west pins
-on M4, both at a 48 nm pitch, so even the south edge uses about one track in 13.
+The margin is twice 2.16 um, which is the least common multiple of the row
+height (0.27 um), the followpin pitch (0.54 um) and the M4 track pitch
+(0.048 um). Rows, rails and macro pins then stay on their grids with a macro
+placed on the south edge of the core.
 
-.. table:: Table 12. Pins by edge
+Table 15 gives the pins by edge. North and south pins are on M5 and west pins
+on M4, both at a 48 nm pitch. The south pins are kept between the two summary
+groups and the west pins above the south-west group, so that no pin sits
+behind a macro. The ``scan_in`` and ``scan_out`` pins of each chain are placed
+side by side, in chain order.
 
-   ======  =================================================================  ======
-   Edge    Ports                                                              Pins
-   ======  =================================================================  ======
-   North   ``prim_*``                                                         258
-   South   ``axi_*``                                                          313
-   West    ``apb_*``, ``done_*``, ``scan_*``, clocks and resets               144
-   East    none                                                               0
-   ======  =================================================================  ======
+.. table:: Table 15. Pins by edge
 
-The macros sit on the south side, where their data leaves the block. The signal
-pins of both macros lie on one long edge on M4, and each macro is turned (R0 or
-MY) so that this edge faces the logic it serves. The write-combining macros
-stand in the south centre as two facing pairs, so that the 256-bit line reads
-run straight down to the W register at the south pins. The line assembly of
-each pair sits in the channel between its two macros. The summary banks stand
-at the south-west and south-east corners as two groups of two facing pairs, and
-each read-modify-write loop sits in the channel of its pair. The macros take
-100.3 um of the 203 um width (four buffer macros and two banks side by side in
-each corner), which leaves about 100 um for channels, halos and the flush and
-AXI logic. Lane 0 fills the north-west and lane 1 the north-east, with the
-walker between them under the primitive pins. The clock root is at the centre,
-fed from the west pin, and the unit clock gates sit beside it.
+   ======  ====================================================  =====  ==================  ==============
+   Edge    Ports                                                 Pins   Span (um)           Tracks per pin
+   ======  ====================================================  =====  ==================  ==============
+   North   ``prim_*``                                            258    0 to 197.424        16
+   South   ``axi_*``                                             313    34.280 to 162.864   8.6
+   West    ``apb_*``, ``done_*``, ``scan_*``, clocks and resets  144    78.000 to 153.900   11
+   East    none                                                  0
+   ======  ====================================================  =====  ==================  ==============
+
+The macros sit on the south side, where their data leaves the block. Both
+masters carry every signal pin on their west edge (M4). R0 keeps the pins on
+the west side and MY turns them east, so each facing pair is one MY and one R0
+macro with a channel between them. The write-combining macros stand in the
+south centre as two facing pairs, pair 0 west of pair 1, so that the 256-bit
+line reads run straight down to the W register at the south pins. The summary
+banks stand at the south-west (banks 0 to 3) and south-east (banks 4 to 7)
+corners, each corner a stack of two facing pairs. A write-combining channel is
+at least 14.688 um wide and a summary channel at least 10.8 um, and every macro
+has a 2.16 um halo. Table 16 gives the placement made by the macro stage of
+the flow. The write-combining macros reach 88.32 um from the south edge of the
+die, and the lane fills the north half.
+
+.. table:: Table 16. Macro placement, lower-left corner in die coordinates
+
+   ==========================================  ===========  ==================  ==========
+   Macros                                      Orientation  x (um)              y (um)
+   ==========================================  ===========  ==================  ==========
+   Write-combining, pair 0, macro 0            MY           48.384              4.320
+   Write-combining, pair 0, macro 1            R0           79.920              4.320
+   Write-combining, pair 1, macro 2            MY           101.088             4.320
+   Write-combining, pair 1, macro 3            R0           132.624             4.320
+   Summary banks 0 and 1                       MY, R0       4.320, 23.760       4.320
+   Summary banks 2 and 3                       MY, R0       4.320, 23.760       42.240
+   Summary banks 4 and 5                       MY, R0       165.024, 184.464    4.320
+   Summary banks 6 and 7                       MY, R0       165.024, 184.464    42.240
+   ==========================================  ===========  ==================  ==========
 
 ::
 
-                north: prim_valid, prim_ready, prim_data
-     +--------------------------------------------------------------+
-     |      lane 0           input, walker           lane 1         |
-   w |                                                              |
-   e | merge [S|S]     packer      root, gates          merge [S|S] |
-   s |       [S|S]   [W W] [W W]                              [S|S] |
-   t | flush         [W W] [W W]   AXI W mux, AW, B                 |
-     +--------------------------------------------------------------+
-                south: axi_*
+                    north: prim_valid, prim_ready, prim_data
+       +------------------------------------------------------------+
+       |                                                            |
+       |                          lane 0                            |
+     w |                                                            |
+     e | [S|S]           [W  W]   [W  W]                      [S|S] |
+     s | [S|S]           [W  W]   [W  W]                      [S|S] |
+     t |                 [W  W]   [W  W]                            |
+       +------------------------------------------------------------+
+                    south: axi_*                        east: no pins
 
 Power is carried by followpins on M1 and M2, straps on M5 and M6, and a mesh on
 M7, M8 and M9. Signals route on M1 to M7 only. A macro grid reaches the M4
@@ -575,16 +669,17 @@ its pad. The limit is 3% per rail, or 21 mV at the TT supply of 0.7 V.
 12 Targets
 ==========
 
-Table 13 lists the targets. Sign-off measures the first four, and the project's
+Table 17 lists the targets. Sign-off measures the first four, and the project's
 scripts measure the rest.
 
-.. table:: Table 13. Targets
+.. table:: Table 17. Targets
 
    =================================================  =============================  ============================================
    Target                                             Limit                          Measured on
    =================================================  =============================  ============================================
    Setup and hold, func and shift                     met at SS and FF               routed database with parasitics
-   Throughput (``bench_batch_cycles``)                1,324 at most                  workload run of the testbench
+   Throughput (``bench_batch_cycles``)                2,348 at most with one lane    workload run of the testbench
+                                                      (locked limit 1,324, open)
    IR drop                                            3% per rail                    routed database, macros as in section 9
    Standard cells                                     100,000 at most                final netlist
    Idle over workload standard-cell power             15% at most                    final netlist with SPEF at TT
@@ -593,3 +688,32 @@ scripts measure the rest.
    Utilization, aspect, pin sides, macro              as in section 11               placed database and flow settings
    orientation, scan chains, routing layers
    =================================================  =============================  ============================================
+
+13 Verification status
+======================
+
+Table 18 gives the runs made so far and their results. Timing with
+parasitics, power, IR drop, clock insertion delay, routing, DRC and LVS have
+not been run on the one-lane design yet.
+
+.. table:: Table 18. Runs and results
+
+   ============================================  ===================  ==================================================
+   Run                                           Input                Result
+   ============================================  ===================  ==================================================
+   Sign-off bench check, ten testbench runs      RTL                  All passed, 1.1 s of simulation
+   Workload run (``bench_batch_cycles``)         RTL                  2,325 cycles
+   Sign-off coverage check                       RTL                  99.8% of lines and 99.4% of branches, against
+                                                                      at least 90%
+   Sign-off mutants check                        RTL                  90% of all mutants (at least 85%) and 95% of
+                                                                      control mutants (at least 70%), four survivors
+   Four-state simulation                         Synthesized netlist  No control output unknown in 400 cycles after
+                                                                      reset, all four unit gates clocked in reset
+   Cell flavours                                 Synthesized netlist  16,813 LVT and 40,238 RVT cells, no SLVT
+   Scan shift simulation                         Placed database      Passed on 16 chains
+   Vt mix                                        Placed database      Passed, no SLVT
+   ============================================  ===================  ==================================================
+
+The scan shift simulation and the Vt mix check were run on the placed
+database of an earlier two-lane netlist (9,423 scan flip-flops), and they have
+yet to be repeated on the one-lane database.
