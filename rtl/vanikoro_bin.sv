@@ -150,9 +150,31 @@ module vanikoro_bin #(
     .gated_clk   (walker_clk)
   );
 
+  // The packer's busy term compares counters and next-state values, too deep
+  // for an enable that must settle before the gate, which is clocked a branch
+  // insertion earlier than the flops it serves. It is taken one cycle late,
+  // and the input terms are held one more cycle to cover the edge in which
+  // they change the packer's state.
+  logic packer_busy_held;
+  logic result_valid_held;
+  logic batch_start_held;
+
+  always_ff @(posedge core_clk) begin
+    if (core_reset) begin
+      packer_busy_held  <= 1'b0;
+      result_valid_held <= 1'b0;
+      batch_start_held  <= 1'b0;
+    end else begin
+      packer_busy_held  <= packer_busy;
+      result_valid_held <= result_valid;
+      batch_start_held  <= batch_start;
+    end
+  end
+
   vbin_clock_gate u_packer_gate (
     .clk         (core_clk),
-    .enable      (core_reset || packer_busy || result_valid || batch_start),
+    .enable      (core_reset || packer_busy_held || result_valid || result_valid_held
+                  || batch_start || batch_start_held),
     .test_enable (scan_en),
     .gated_clk   (packer_clk)
   );
