@@ -10,6 +10,9 @@ SIGNOFF_CFG := signoff/vanikoro_bin.toml
 
 export TMPDIR ?= /tmp
 
+# Unchanged sources keep their recorded dates, so stages follow content
+$(shell bash scripts/content_dates.sh $(BUILD) >&2)
+
 .PHONY: all test ci signoff clean
 
 all: place

@@ -9,12 +9,26 @@ SYNTH_DIR     := $(BUILD)/synth
 SYNTH_THREADS ?= 4
 LANES         ?= 1
 
-RTL_SOURCES   := $(wildcard rtl/*.sv) design.json
+RTL_LIST      := $(BUILD)/stamps/rtl_files.txt
+RTL_SOURCES   := $(wildcard rtl/*.sv) $(RTL_LIST)
 MACRO_VIEWS   := $(VIEWS_DIR)/fakeram_256x128.lib $(VIEWS_DIR)/fakeregfile_128x64.lib
 SYNTH_INPUTS  := $(KIT_DIR)/kit.mk $(MACRO_VIEWS) $(RTL_SOURCES) flow/config.mk \
                  flow/synth/synth.tcl constraints/vanikoro_bin_func.sdc
 
-.PHONY: kit views synth synth-report lanes-sizing
+.PHONY: kit views synth synth-report lanes-sizing FORCE
+
+# ------------------------------------------------------------------------------
+# RTL file list
+# ------------------------------------------------------------------------------
+
+# Rewritten only when design.json's list of RTL files changes, so that an edit
+# of the bench entries does not start a synthesis.
+$(RTL_LIST): FORCE
+	@mkdir -p $(@D)
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
 
 # ------------------------------------------------------------------------------
 # Kit lists and macro views
