@@ -62,6 +62,7 @@
       "+test=shapes",
       "+test=registers",
       "+test=slow_reader",
+      "+test=long_stream",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -6,7 +6,7 @@ BENCH_DIR     := $(BUILD)/tb
 BENCH_THREADS ?= 4
 BENCH_PERIOD  ?= 1.111
 BENCH_RUNS    := workload idle core_reset apb_reset backpressure shapes registers \
-                 slow_reader random.1 random.2
+                 slow_reader long_stream random.1 random.2
 
 BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS  := $(filter-out $(BENCH_RTL),models/fakeram_256x128.sv models/fakeregfile_128x64.sv)

@@ -1225,6 +1225,53 @@ module vanikoro_bin_tb;
     check_batch_count();
   endtask
 
+  task automatic test_long_stream();
+    logic [255:0] prims[$];
+    config_t      long_config;
+    int           number;
+    int           waiting;
+    int           beats;
+
+    long_config              = config_a;
+    long_config.stream_lines = 16'd9216;
+    configure(long_config);
+    enable();
+
+    // Whole-screen primitives take 72 words each, so the batch passes 8,192 stream lines.
+    for (int i = 0; i < 1024; i++) begin
+      bit last = (i == 1023);
+      if (i % 16 == 15)
+        prims.push_back(generator.any_shape(i, last));
+      else
+        prims.push_back(generator.full_box(0, 0, 63, 63, i, last));
+    end
+
+    // W stall until the write-combining buffer is full
+    axi.hold_w = 1;
+    number = send_batch(prims);
+    wait_cycles(2400);
+    waiting = prim_queue.size();
+    wait_cycles(600);
+    if (prim_queue.size() != waiting)
+      error($sformatf("long stream: %0d primitives taken after 2,400 cycles of W stall, so the buffer never filled",
+                      waiting - prim_queue.size()));
+
+    // The drain rate is printed but not judged, because no minimum rate is specified for it.
+    axi.hold_w = 0;
+    beats = 0;
+    for (int cycle = 0; cycle < 400; cycle++) begin
+      @(posedge core_clk);
+      if (axi_wvalid === 1'b1 && axi_wready)
+        beats++;
+    end
+    $display("write-combining buffer drain: %0d W beats in the first 400 cycles after the stall", beats);
+
+    wait_done(number + 1);
+    if (batches[number].lines_total <= 8192)
+      error($sformatf("long stream: the batch wrote only %0d stream lines", batches[number].lines_total));
+    check_batch_count();
+  endtask
+
   task automatic test_random();
     int target = 10;
     bit did_core_reset = 0;
@@ -1309,6 +1356,7 @@ module vanikoro_bin_tb;
       "shapes":      test_shapes();
       "registers":   test_registers();
       "slow_reader": test_slow_reader();
+      "long_stream": test_long_stream();
       "random":      test_random();
       default:       error($sformatf("unknown test %s", test_name));
     endcase
@@ -1321,7 +1369,7 @@ module vanikoro_bin_tb;
     finish_bench();
   end
 
-  // The longest run ends near 31 us of simulated time, so this limit only catches a hang.
+  // The longest run (long_stream) ends near 71 us of simulated time, so this limit only catches a hang.
   initial begin
     #(400_000.0);
     error("watchdog: simulation time limit reached");
