@@ -31,16 +31,18 @@ step function signoff run $config --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci_function -j 8
 
 # ------------------------------------------------------------------------------
-# Flow through global placement
+# Flow through placement and scan stitching
 # ------------------------------------------------------------------------------
 
-step flow make place
+step flow make scan_stitch
+step placed_checks make check_placed
+step placed_checks_bad_input make check_placed_case
 
 # ------------------------------------------------------------------------------
 # Constraints and taps on the placed database
 # ------------------------------------------------------------------------------
 
-step early signoff run $config --early build/pnr/7_place.odb \
+step early signoff run $config --early build/pnr/8_scan_stitch.odb \
     --out build/signoff/ci_early -j 8
 
 # ------------------------------------------------------------------------------
