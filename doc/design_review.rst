@@ -194,8 +194,8 @@ each with its settlement in the specification.
 3 Changes after the review
 ==========================
 
-Three changes to the plan were made during design work. Table 3 lists them.
-No review of these changes is recorded.
+Three changes to the plan were made during design work. Table 3 lists them,
+and section 4 gives the review of the changed design.
 
 .. list-table:: Table 3. Changes to the plan
    :header-rows: 1
@@ -217,3 +217,62 @@ No review of these changes is recorded.
      - The data pins (about 0.013 pJ a toggle) and the leakage (0.129 mW a
        macro) would also add to the stated figures.
      - The stated figures are the whole macro power (finding 7).
+
+4 Review of the changed design
+==============================
+
+The changed design was reviewed in one further pass, given only the
+requirements and the specification, the interface and the integration notes
+as they stand after the changes of Table 3. The pass worked concrete cases
+through the one-lane throughput, the buffer schedule, the flush, the reset and
+enable sequences, the port budgets and the floorplan, and showed four faults.
+Table 4 gives them with their outcome.
+
+.. list-table:: Table 4. Findings of the review of the changed design
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Status
+   * - R1
+     - With one lane a batch of 1,024 two-group primitives takes 2,048 cycles
+       of walk alone, so the locked 1,324 cycles cannot be met.
+     - High
+     - None in the design. The sizing rule of the requirements selects one
+       lane, and the architecture restates the limit for one lane (2,348). The
+       locked limit stays in the pending list with this reason.
+     - ``+test=workload`` (2,325 cycles)
+     - open
+   * - R2
+     - The write-combining macros stood flush with the south core edge, over
+       about half of the AXI pin span, so the W register could not sit at the
+       south pins and 163 pin routes had to pass the macros.
+     - Medium
+     - The write-combining macros are raised by a band of 17.28 um (64 rows),
+       which keeps rows for the AXI port registers and the routes to the pins.
+     - Floorplan stage, ``check_floorplan``
+     - passed
+   * - R3
+     - The output budgets were read as counting from the clock edge at the
+       port, so up to 350 ps of insertion delay would come out of the 556 ps
+       left to the port registers.
+     - Medium
+     - None. The port delays count from the mean clock arrival at the
+       registers (``at_mean_arrival``), so the insertion delay is not taken
+       from the budget. The case does not hold for these constraints.
+     - Sign-off ``sdc`` and ``clocks`` checks
+     - wrong
+   * - R4
+     - A core reset clears the Gray-coded batch count in one edge, so an APB
+       read that samples during the change can return a count that was never
+       reached (for example 7 after 5).
+     - Low
+     - BATCHES is not specified for three pclk periods after ``core_rst_n``
+       falls, as the interface states, and software must not read it as a
+       count in that window.
+     - Interface specification
+     - settled

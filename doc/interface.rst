@@ -148,8 +148,9 @@ A register reads back its written value at once. STATUS passes synchronizers
 (specification, section 7), so IDLE reads 0 from the third pclk period after
 ENABLE is written to 1, and BATCHES reaches a new count within three pclk
 periods of the handshake that completes it. IDLE does not wait for the done
-handshake of a finished batch. It is not specified while ``core_rst_n`` is
-asserted.
+handshake of a finished batch. Neither IDLE nor BATCHES is specified while
+``core_rst_n`` is asserted or for three pclk periods after it falls, because
+the core reset clears several bits of the Gray-coded count in one edge.
 
 6 Shared resources and ordering
 ===============================
@@ -234,7 +235,9 @@ ends. The domain behaviour is given in the specification, section 10.2.
        starts batch 0 in slot 0 with the configuration held in the APB
        registers, which the core reset does not change.
    * - APB access during a core reset
-     - Completes normally. STATUS.BATCHES returns to 0.
+     - Completes normally. STATUS.BATCHES returns to 0, and reads no
+       specified value from ``core_rst_n`` falling until three pclk periods
+       later.
    * - ``apb_presetn`` low during a batch
      - ENABLE is cleared at once and the other registers two pclk cycles later.
        The batch completes with its captured configuration, and its done is
