@@ -24,6 +24,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # flop takes D
 set_case_analysis 0 [get_ports scan_en]
 
+# With SE held at 0 a scan flop never captures SI, but the kit's SDFH views
+# carry SI setup and hold arcs without a 'when' on SE, so the shift paths would
+# be timed at the functional period. Scan flops exist only after the scan swap.
+set scan_flops [get_cells -quiet -filter "ref_name =~ SDFH*" *]
+if {[llength $scan_flops]} {
+    set_false_path -to [get_pins -of_objects $scan_flops -filter "name == SI"]
+}
+
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates
 # ------------------------------------------------------------------------------
