@@ -18,11 +18,53 @@ in the north.
 
 ## Targets and results
 
-STATUS_TABLE
+The table gives each target of the specification against the figure
+measured, with the run behind it. Figures come from commit 0b6a5bb's RTL
+(frozen) and the flow of this commit, unless a row says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, cycles per batch | 1,324 locked (two lanes); 2,348 restated for one lane | 2,325 | `signoff --only bench`, `+test=workload` |
+| Cells (LANES nearest 50,000) | LANES 1 to 3 | 53,476 logic cells (57,282 in all) with LANES = 1 | `make synth-report`; sizing in runs/lanes_sizing.rst |
+| Starting utilization, aspect | 54%, 1.3:1 | 54.09%, 1.3026 (core 189.216 x 145.260 um) | floorplan stage, runs/pnr_place_3.rst |
+| Placed setup, func at SS (ideal clocks) | within 5% (-56 ps) | +21.5 ps | placed timing, runs/pnr_place_3.rst |
+| Setup and hold after the tree | met at SS and FF | +14.0 ps setup SS, +3.4 ps hold FF (placement parasitics) | runs/full_pass_1.rst |
+| Clock insertion delay | 350 ps | 491 ps at SS before repair (open) | runs/full_pass_1.rst |
+| Global-route overflow | 0 | 0 after the first pass; 1 gcell after repair | runs/full_pass_1.rst |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff --only coverage` |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (one proved equal) | `signoff --only mutants` |
+| SLVT instances | none | none (synthesized and placed netlists) | `make vt_mix`, synthesis library guard |
+| Scan chains | 16, none across clocks | 16 (15 x 532-533 core flops, 235 APB flops), shift simulation passes | `make scan_shift_sim`, runs/pnr_stitch_1.rst |
+| No control output unknown after reset | none | none | `make four_state_sim` |
+| Idle over workload standard-cell power | 15% | not measured on a routed database yet | `make idle_power` |
+| Static IR drop | 3% per rail | not run yet | `signoff` ir |
+| Macro power in the power run | 19.6 mW | not run yet | `signoff` power |
+
 
 ## Status
 
-STATUS_TEXT
+The design is not signed off. Closed: the RTL at full size with LANES set by
+the sizing rule, the self-checking testbench with eleven runs, coverage and
+mutants in CI, the specification, interface and review documents, the
+constraints of both modes, synthesis, the floorplan, power grid, placement and
+scan stitching, and CI through the placed database (`signoff --early` passes
+its checks). The RTL is frozen at commit 0b6a5bb.
+
+Open, each listed in `signoff/pending` where the sign-off command judges it:
+
+- The locked throughput limit (1,324 cycles) is the two-lane rate. The sizing
+  rule chose one lane, for which the limit restates as 2,348.
+- The clock insertion delay is over 350 ps: the tree builder pads every branch
+  to the deepest one, which runs through a unit gate and a register-level gate.
+- Routing, GDS and the full sign-off run are in progress in the first full
+  pass (runs/full_pass_1.rst); no DRC, LVS, IR-drop or power figure exists yet.
+- Three mutants survive. One changes no output (the merge gate's clear term is
+  already covered by its busy term). One shows only as one core cycle of IDLE
+  latency after a core reset, and one only as the W rate after a stall; the
+  specification states neither.
+- The two reset synchronizers' flops have asynchronous inputs and stay out of
+  the scan chains.
+
 
 ## Building and testing
 
