@@ -1,0 +1,127 @@
+# ==============================================================================
+# groute.tcl: global routing and repair on its parasitics
+# ==============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 9_cts
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+    foreach lib $kit_libs($kit_corner) { read_liberty -corner $corner $lib }
+    foreach macro [list $macro_wcb $macro_summary] {
+        read_liberty -corner $corner [file join $views_dir $macro.lib]
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+source [file join $kit_platform setRC.tcl]
+set_dont_use $kit_dont_use
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# Capacity kept back from the global router, by layer. GROUTE_ADJUSTMENT
+# sets one figure for every layer, which the overflow case uses.
+set layer_adjustments {
+    M2 0.25
+    M3 0.25
+    M4 0.25
+    M5 0.25
+    M6 0.25
+    M7 0.25
+}
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer [env_or GROUTE_ADJUSTMENT $adjustment]
+}
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+set congestion_report [file join $reports_dir groute_congestion.rpt]
+file delete -force $congestion_report
+
+pin_access
+global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# The router leaves a congestion report only where overflow remains
+proc overflow_left {report} {
+    return [expr {[file exists $report] && [file size $report] > 0}]
+}
+
+proc stop_on_overflow {report step} {
+    if {[overflow_left $report]} {
+        write_db [stage_db 10_groute_failed]
+        puts stderr "Error: global route overflow after $step, see $report"
+        exit 1
+    }
+}
+stop_on_overflow $congestion_report "the first pass"
+
+# ------------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ------------------------------------------------------------------------------
+
+set hold_margin 5
+set hold_buffer_percent 40
+
+estimate_parasitics -global_routing
+report_worst_slack -max > [file join $reports_dir groute_before_repair.rpt]
+report_worst_slack -min >> [file join $reports_dir groute_before_repair.rpt]
+
+repair_design
+global_route -start_incremental
+detailed_placement
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+file delete -force $congestion_report
+global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+
+# The incremental router does not iterate on overflow, so whatever the
+# repairs left is cleared by a full route before the check.
+if {[overflow_left $congestion_report]} {
+    file delete $congestion_report
+    global_route -congestion_report_file $congestion_report -allow_congestion -verbose
+}
+stop_on_overflow $congestion_report "repair"
+
+check_placement -verbose
+global_connect
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+report_wire_length -global_route -summary > [file join $reports_dir groute_wire_length.rpt]
+
+set channel [open [file join $reports_dir groute.rpt] w]
+puts $channel [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]
+foreach corner {slow fast} {
+    puts $channel [format "%-8s %10.4f %12.3f %10.4f %12.3f" $corner \
+        [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+        [expr {[sta::worst_slack_scene $corner min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+}
+puts $channel [format "%-26s %12.1f" "instance area (um2)" [expr {[rsz::design_area] * 1e12}]]
+close $channel
+puts [exec cat [file join $reports_dir groute.rpt]]
+
+write_guides [file join $pnr_dir route.guide]
+save_stage 10_groute

@@ -1,0 +1,97 @@
+# ==============================================================================
+# route.mk: clock tree, routing, fill and GDS
+# ==============================================================================
+
+ROUTE_DIR     := $(BUILD)/pnr
+ROUTE_LOGS    := $(ROUTE_DIR)/logs
+ROUTE_THREADS := 8
+ROUTE_SCRIPTS := flow/pnr
+ROUTE_COMMON  := $(ROUTE_SCRIPTS)/common.tcl $(ROUTE_SCRIPTS)/settings.tcl
+ROUTE_SDC     := constraints/vanikoro_bin_func.sdc constraints/vanikoro_bin_shift.sdc
+ROUTE_VIEWS   := $(BUILD)/views/fakeram_256x128.lib $(BUILD)/views/fakeregfile_128x64.lib
+PYTHON_EXE    ?= python3
+
+# Every stage runs in a fresh session, logs under build/pnr/logs and records
+# its wall time and peak memory beside the log.
+# $(1): stage script, $(2): log name
+define route_run
+	mkdir -p $(ROUTE_LOGS)
+	/usr/bin/time -f '%e s %M KB' -o $(ROUTE_LOGS)/$(2).time \
+	    openroad -no_init -threads $(ROUTE_THREADS) -exit $(ROUTE_SCRIPTS)/$(1).tcl \
+	    > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/$(2).log; exit 1; }
+	grep -E '^(Saved|\[ERROR|Error)' $(ROUTE_LOGS)/$(2).log || true
+	cat $(ROUTE_LOGS)/$(2).time
+endef
+
+.PHONY: cts groute droute finish gds route clock_insertion clock_insertion_cts \
+        clock_insertion_case
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+cts:    $(ROUTE_DIR)/9_cts.odb
+groute: $(ROUTE_DIR)/10_groute.odb
+droute: $(ROUTE_DIR)/11_droute.odb
+finish: $(ROUTE_DIR)/final.odb
+gds:    $(ROUTE_DIR)/final.gds
+route:  gds clock_insertion
+
+$(ROUTE_DIR)/9_cts.odb: $(ROUTE_SCRIPTS)/cts.tcl $(ROUTE_COMMON) $(ROUTE_DIR)/8_scan_stitch.odb \
+                        $(ROUTE_VIEWS) $(ROUTE_SDC)
+	$(call route_run,cts,9_cts)
+
+$(ROUTE_DIR)/10_groute.odb: $(ROUTE_SCRIPTS)/groute.tcl $(ROUTE_DIR)/9_cts.odb
+	$(call route_run,groute,10_groute)
+
+$(ROUTE_DIR)/11_droute.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/10_groute.odb
+	$(call route_run,droute,11_droute)
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/11_droute.odb
+	$(call route_run,finish,12_finish)
+
+$(ROUTE_DIR)/final.gds: $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR)/final.odb $(BUILD)/kit/kit.tcl
+	/usr/bin/time -f '%e s %M KB' -o $(ROUTE_LOGS)/13_gds.time \
+	    $(PYTHON_EXE) $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR) $(BUILD)/kit/kit.tcl \
+	    > $(ROUTE_LOGS)/13_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/13_gds.log; exit 1; }
+	tail -n 3 $(ROUTE_LOGS)/13_gds.log
+	cat $(ROUTE_LOGS)/13_gds.time
+
+# ------------------------------------------------------------------------------
+# Clock insertion delay, one session a corner
+# ------------------------------------------------------------------------------
+
+INSERTION_LIMIT ?= 350
+
+# Both corners are always measured, and the target fails if either misses.
+# $(1): stage database, $(2): limit in ps
+define insertion_run
+	mkdir -p $(ROUTE_LOGS)
+	status=0; \
+	for corner in SS FF; do \
+	    log=$(ROUTE_LOGS)/insertion_$(1)_$$corner.log; \
+	    INSERTION_STAGE=$(1) INSERTION_CORNER=$$corner INSERTION_LIMIT=$(2) \
+	        openroad -no_init -threads $(ROUTE_THREADS) -exit scripts/clock_insertion.tcl \
+	        > $$log 2>&1 || status=1; \
+	    tail -n 1 $$log; \
+	done; \
+	exit $$status
+endef
+
+clock_insertion: $(ROUTE_DIR)/final.odb scripts/clock_insertion.tcl
+	$(call insertion_run,final,$(INSERTION_LIMIT))
+
+clock_insertion_cts: $(ROUTE_DIR)/9_cts.odb scripts/clock_insertion.tcl
+	$(call insertion_run,9_cts,$(INSERTION_LIMIT))
+
+# The check must fail, and say so, once the limit is set below the tree's
+# slowest sink at FF.
+clock_insertion_case: $(ROUTE_DIR)/9_cts.odb scripts/clock_insertion.tcl
+	mkdir -p $(ROUTE_LOGS)
+	if INSERTION_STAGE=9_cts INSERTION_CORNER=FF INSERTION_LIMIT=200 \
+	        openroad -no_init -threads $(ROUTE_THREADS) -exit scripts/clock_insertion.tcl \
+	        > $(ROUTE_LOGS)/insertion_case.log 2>&1; then \
+	    echo "clock_insertion passed a limit of 200 ps"; exit 1; \
+	fi
+	grep '^FAIL  clock insertion' $(ROUTE_LOGS)/insertion_case.log
+	@echo "clock_insertion fails with a 200 ps limit as it should"
