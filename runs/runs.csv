@@ -1,0 +1,16 @@
+run,design,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count,area_um2,record
+synth_lanes1,"LANES=1, 57063 cells",synthesis,0.3410,0.000,,,,6961.7,lanes_sizing.rst
+synth_lanes2,"LANES=2, 91553 cells",synthesis,0.3399,0.000,,,,10850.7,lanes_sizing.rst
+synth_lanes3,"LANES=3, 128116 cells",synthesis,0.3468,0.000,,,,14911.9,lanes_sizing.rst
+place_1,"LANES=2, 91519 cells",7 failed (PPL-0104),,,,,,,pnr_place_1.rst
+place_2,"LANES=2, 91519 cells",9 placed timing,0.0812,0.000,-0.0106,,,11177.6,pnr_place_1.rst
+place_3,"LANES=2, 91519 cells",7 stopped in repair_timing,-0.740,-1492.9,,,,,pnr_place_2.rst
+place_4,"LANES=2, 91519 cells",9 placed timing,0.0528,0.000,-0.0106,gpl 0.0988,,11286.7,pnr_place_2.rst
+stitch_2,"LANES=2, 91519 cells",9 placed timing,0.0528,0.000,-0.0106,gpl 0.0988,,11289.9,pnr_stitch_1.rst
+place_plain,"LANES=2, 91519 cells",7 placed,0.0025,0.000,,gpl 0.0991,,11555.2,pnr_place_3.rst
+place_5,"LANES=1, 57282 cells",9 placed timing,0.0215,0.000,-0.0101,gpl 0.0993,,7694.8,pnr_place_3.rst
+route_1,"LANES=2, 95255 instances",global route repair (stopped),-0.126,-10.947,-0.001,0,,,route_1.rst
+route_2,"LANES=2, 95255 instances",clock tree,-0.178,-14.831,0.002,,,,route_2.rst
+route_3,"LANES=2, 95255 instances",clock tree,-0.021,-0.021,0.002,,,12204.6,route_3.rst
+full_pass_1_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0140,0.000,0.0034,,,16489.2,full_pass_1.rst
+full_pass_1_groute,"LANES=1, 57282 cells","global route, repaired",0.0008,,-0.0062,1 gcell,,,full_pass_1.rst
