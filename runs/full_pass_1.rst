@@ -27,8 +27,16 @@ corners on placement parasitics::
     slow         0.0140        0.000     0.0080        0.000
     fast         0.2805        0.000     0.0034        0.000
 
-Hold repair inserted 8,222 buffers (+3.8% of area). The insertion delay is over
-the 350 ps limit (491 ps at SS before repair), so the target stays open.
+Hold repair inserted 8,222 buffers (+3.8% of area). ``scripts/clock_insertion.tcl``
+measured the repaired tree with placement parasitics::
+
+    clock      sinks      count      min     mean      max     skew  latest sink
+    core_clk   all         7998    359.5    421.8    467.2    107.7  u_walker.product_b[0]$_DFF_P_/CLK
+    FAIL  clock insertion: 7998 sinks over 350 ps at SS, worst 467.2 ps
+    core_clk   all         7998    210.1    251.5    284.8     74.7  u_walker.product_b[0]$_DFF_P_/CLK
+    PASS  clock insertion: every sink within 350 ps at FF, worst 284.8 ps
+
+The insertion delay is over the 350 ps limit at SS, so the target stays open.
 
 3 Global route
 --------------
