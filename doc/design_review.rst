@@ -131,8 +131,9 @@ configuration.
        the tree on M5 and M6, with about 80 ps to the root gates and 270 ps
        below them.
      - Clock tree run, with the project's insertion-delay script at SS and FF
-       on every register and macro clock pin
-     - planned
+       on every register and macro clock pin (first full pass: 467 ps at SS,
+       285 ps at FF, so the fix is not yet enough at SS)
+     - open
 
 2 Further cases
 ===============

@@ -692,28 +692,34 @@ scripts measure the rest.
 13 Verification status
 ======================
 
-Table 18 gives the runs made so far and their results. Timing with
-parasitics, power, IR drop, clock insertion delay, routing, DRC and LVS have
-not been run on the one-lane design yet.
+Table 18 gives the runs made so far and their results. The routed database,
+the GDS and a full sign-off run do not exist yet, so timing with extracted
+parasitics, power, IR drop, DRC and LVS have not been run.
 
 .. table:: Table 18. Runs and results
 
-   ============================================  ===================  ==================================================
-   Run                                           Input                Result
-   ============================================  ===================  ==================================================
-   Sign-off bench check, ten testbench runs      RTL                  All passed, 1.1 s of simulation
-   Workload run (``bench_batch_cycles``)         RTL                  2,325 cycles
-   Sign-off coverage check                       RTL                  99.8% of lines and 99.4% of branches, against
-                                                                      at least 90%
-   Sign-off mutants check                        RTL                  90% of all mutants (at least 85%) and 95% of
-                                                                      control mutants (at least 70%), four survivors
-   Four-state simulation                         Synthesized netlist  No control output unknown in 400 cycles after
-                                                                      reset, all four unit gates clocked in reset
-   Cell flavours                                 Synthesized netlist  16,813 LVT and 40,238 RVT cells, no SLVT
-   Scan shift simulation                         Placed database      Passed on 16 chains
-   Vt mix                                        Placed database      Passed, no SLVT
-   ============================================  ===================  ==================================================
+   ============================================  ======================  ==================================================
+   Run                                           Input                   Result
+   ============================================  ======================  ==================================================
+   Sign-off bench check, eleven testbench runs   RTL                     All passed, 1.5 s of simulation
+   Workload run (``bench_batch_cycles``)         RTL                     2,325 cycles
+   Sign-off coverage check                       RTL                     99.8% of lines and 99.4% of branches, against
+                                                                         at least 90%
+   Sign-off mutants check                        RTL                     28 of 30 and 19 of 20 control mutants caught,
+                                                                         one proved equal, three survivors listed
+   Four-state simulation                         Synthesized netlist,    No control output unknown in 400 cycles after
+                                                 clock-tree database     reset, every unit gate clocked in reset
+   Scan shift simulation                         Clock-tree database     16 chains, 8,219 flip-flops, passed
+   Vt mix                                        Clock-tree database     No SLVT; RVT 77.0% and LVT 23.0% of 66,534
+                                                                         cells by count
+   Utilization                                   Floorplan and           54.09% at the start, 59.99% after the tree
+                                                 clock-tree databases
+   Clock insertion delay                         Clock-tree database     359 to 467 ps at SS (over 350), 210 to 285 ps
+                                                                         at FF
+   Placed timing, func at SS, ideal clocks       Placed database         +21.5 ps setup
+   Timing after the tree and repair              Clock-tree database     +14.0 ps setup at SS, +3.4 ps hold at FF
+   Global route                                  Clock-tree database     No overflow before repair, one gcell after
+   ============================================  ======================  ==================================================
 
-The scan shift simulation and the Vt mix check were run on the placed
-database of an earlier two-lane netlist (9,423 scan flip-flops), and they have
-yet to be repeated on the one-lane database.
+The clock-tree and global-route figures use placement and global-route
+parasitics and come from the first full pass of the one-lane design.
