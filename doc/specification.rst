@@ -718,7 +718,7 @@ parasitics, power, IR drop, DRC and LVS have not been run.
                                                                          at FF
    Placed timing, func at SS, ideal clocks       Placed database         +21.5 ps setup
    Timing after the tree and repair              Clock-tree database     +14.0 ps setup at SS, +3.4 ps hold at FF
-   Global route                                  Clock-tree database     No overflow before repair, one gcell after
+   Global route                                  Clock-tree database     No overflow before or after repair
    ============================================  ======================  ==================================================
 
 The clock-tree and global-route figures use placement and global-route

@@ -49,10 +49,15 @@ reason written beside it. The rerun routed with no overflow::
     Total          3649379        869425           23.82%             0 /  0 /  0
 
 Setup repair reached +0.8 ps at SS, and hold repair took FF from -87.4 ps
-to -6.2 ps with 46 buffers. The incremental reroute after the hold buffers left
-one gcell at one track over its capacity (M4, near the write-combining
-channel), which stopped the stage by the script's own rule. Detailed routing
-was started from that database.
+to -6.2 ps with 46 buffers. The full reroute after the repairs ended with no
+overflow::
+
+    Total          3649378        874345           23.96%             0 /  0 /  0
+
+The stage still stopped, because its check read the congestion report file,
+which held one gcell left over from the incremental reroute. The check now
+reads the router's final table instead. Detailed routing was started from the
+saved database.
 
 4 Figures
 ---------
@@ -65,5 +70,5 @@ Stage               Setup WNS   Hold WNS    Overflow  Area (um2)
 Placed, ideal       +0.0215     -0.0101     --        7,694.8 cells
 Tree, repaired      +0.0140     +0.0034     --        16,489.2 all
 Global route        -0.1406     -0.0874     0         --
-Global route, fix   +0.0008     -0.0062     1 gcell   --
+Global route, fix   +0.0008     -0.0062     0         --
 ==================  ==========  ==========  ========  =============

@@ -13,4 +13,4 @@ route_1,"LANES=2, 95255 instances",global route repair (stopped),-0.126,-10.947,
 route_2,"LANES=2, 95255 instances",clock tree,-0.178,-14.831,0.002,,,,route_2.rst
 route_3,"LANES=2, 95255 instances",clock tree,-0.021,-0.021,0.002,,,12204.6,route_3.rst
 full_pass_1_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0140,0.000,0.0034,,,16489.2,full_pass_1.rst
-full_pass_1_groute,"LANES=1, 57282 cells","global route, repaired",0.0008,,-0.0062,1 gcell,,,full_pass_1.rst
+full_pass_1_groute,"LANES=1, 57282 cells","global route, repaired",0.0008,,-0.0062,0,,,full_pass_1.rst

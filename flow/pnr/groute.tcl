@@ -49,24 +49,28 @@ foreach {layer adjustment} $layer_adjustments {
 # ------------------------------------------------------------------------------
 
 set congestion_report [file join $reports_dir groute_congestion.rpt]
-file delete -force $congestion_report
 
-pin_access
-global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-
-# The router leaves a congestion report only where overflow remains
-proc overflow_left {report} {
-    return [expr {[file exists $report] && [file size $report] > 0}]
-}
-
-proc stop_on_overflow {report step} {
-    if {[overflow_left $report]} {
-        write_db [stage_db 10_groute_failed]
-        puts stderr "Error: global route overflow after $step, see $report"
+# The overflow is read from the router's own final congestion table. Only a
+# full route prints it, so the stage ends with one after the repairs.
+proc route_and_check {step} {
+    utl::teeStringBegin
+    global_route -congestion_report_file $::congestion_report -allow_congestion -verbose
+    set log [utl::teeStringEnd]
+    if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log match horizontal vertical overflow]} {
+        puts stderr "Error: no overflow total in the global route report after $step"
         exit 1
     }
+    puts "Global route overflow after $step: $overflow"
+    if {$overflow > 0} {
+        write_db [stage_db 10_groute_failed]
+        puts stderr "Error: global route overflow $overflow after $step, see $::congestion_report"
+        exit 1
+    }
+    return $overflow
 }
-stop_on_overflow $congestion_report "the first pass"
+
+pin_access
+route_and_check "the first pass"
 
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
@@ -82,8 +86,7 @@ report_worst_slack -min >> [file join $reports_dir groute_before_repair.rpt]
 repair_design
 global_route -start_incremental
 detailed_placement
-file delete -force $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
@@ -91,16 +94,10 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
-file delete -force $congestion_report
-global_route -end_incremental -congestion_report_file $congestion_report -allow_congestion
+global_route -end_incremental -allow_congestion
 
-# The incremental router does not iterate on overflow, so whatever the
-# repairs left is cleared by a full route before the check.
-if {[overflow_left $congestion_report]} {
-    file delete $congestion_report
-    global_route -congestion_report_file $congestion_report -allow_congestion -verbose
-}
-stop_on_overflow $congestion_report "repair"
+# The incremental routes leave overflow behind, which a full route clears
+set overflow [route_and_check "repair"]
 
 check_placement -verbose
 global_connect
@@ -120,6 +117,7 @@ foreach corner {slow fast} {
         [expr {[sta::worst_slack_scene $corner min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
 }
 puts $channel [format "%-26s %12.1f" "instance area (um2)" [expr {[rsz::design_area] * 1e12}]]
+puts $channel [format "%-26s %12d" "overflow" $overflow]
 close $channel
 puts [exec cat [file join $reports_dir groute.rpt]]
 

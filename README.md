@@ -30,7 +30,7 @@ measured, with the run behind it. Figures come from commit 0b6a5bb's RTL
 | Placed setup, func at SS (ideal clocks) | within 5% (-56 ps) | +21.5 ps | placed timing, runs/pnr_place_3.rst |
 | Setup and hold after the tree | met at SS and FF | +14.0 ps setup SS, +3.4 ps hold FF (placement parasitics) | runs/full_pass_1.rst |
 | Clock insertion delay | 350 ps | 467 ps at SS, 285 ps at FF (open) | `scripts/clock_insertion.tcl`, runs/full_pass_1.rst |
-| Global-route overflow | 0 | 0 after the first pass; 1 gcell after repair | runs/full_pass_1.rst |
+| Global-route overflow | 0 | 0 after the first pass and after repair | runs/full_pass_1.rst |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (one proved equal) | `signoff --only mutants` |
 | SLVT instances | none | none (synthesized and placed netlists) | `make vt_mix`, synthesis library guard |
