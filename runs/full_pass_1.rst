@@ -59,7 +59,37 @@ which held one gcell left over from the incremental reroute. The check now
 reads the router's final table instead. Detailed routing was started from the
 saved database.
 
-4 Figures
+4 Detailed route and finish
+---------------------------
+
+Detailed routing ran at 12 threads for 3,118 s and ended clean. The
+violation count after each iteration was::
+
+    17690  2376  1622  38  0
+
+Fill, extraction with the kit's RCX rules and timing at both corners then
+gave::
+
+    corner    setup WNS    setup TNS   hold WNS     hold TNS
+    slow        -0.2379       -7.087     0.0103        0.000
+    fast         0.2344        0.000    -0.0413       -8.698
+
+The worst setup endpoints are the packer's half-line slots and a
+register-level gate enable in the packer::
+
+    u_packer.slot_data[1][9]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L) 1440.03 1677.95 -237.92 (VIOLATED)
+    _100615_/ENA (ICGx1_ASAP7_75t_L)     1284.24 1485.37 -201.13 (VIOLATED)
+
+and the worst hold endpoints the packer's input mask register at FF::
+
+    u_packer.in_mask[56]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)  345.34  304.07  -41.27 (VIOLATED)
+
+The packer's path from its step register to the slot array was never timed
+before placement, and it lost 250 ps from placement estimates to extracted
+wires. It is the next work, by a change of the packer's slot write or by an
+ECO on the routed database. The GDS was streamed with KLayout.
+
+5 Figures
 ---------
 
 The table below gives the figures stage by stage (SS setup, FF hold, ns).
@@ -71,4 +101,5 @@ Placed, ideal       +0.0215     -0.0101     --        7,694.8 cells
 Tree, repaired      +0.0140     +0.0034     --        16,489.2 all
 Global route        -0.1406     -0.0874     0         --
 Global route, fix   +0.0008     -0.0062     0         --
+Routed, extracted   -0.2379     -0.0413     --        16,581.2 all
 ==================  ==========  ==========  ========  =============

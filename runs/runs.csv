@@ -14,3 +14,4 @@ route_2,"LANES=2, 95255 instances",clock tree,-0.178,-14.831,0.002,,,,route_2.rs
 route_3,"LANES=2, 95255 instances",clock tree,-0.021,-0.021,0.002,,,12204.6,route_3.rst
 full_pass_1_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0140,0.000,0.0034,,,16489.2,full_pass_1.rst
 full_pass_1_groute,"LANES=1, 57282 cells","global route, repaired",0.0008,,-0.0062,0,,,full_pass_1.rst
+full_pass_1_route,"LANES=1, 57282 cells","detailed route, fill, GDS",-0.2379,-7.087,-0.0413,0,0 (router),16581.2,full_pass_1.rst

@@ -11,7 +11,8 @@ cells only, at 900 MHz, with 12 SRAM macros.
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture is the placed and scan-stitched database: the four
+The picture is the placed and scan-stitched database (the routed one of the
+first full pass is `runs/layout_routed.png`): the four
 write-combining macros in the south centre as two facing pairs, the eight
 summary banks at the south-west and south-east corners, and the coverage lane
 in the north.
@@ -31,6 +32,8 @@ measured, with the run behind it. Figures come from commit 0b6a5bb's RTL
 | Setup and hold after the tree | met at SS and FF | +14.0 ps setup SS, +3.4 ps hold FF (placement parasitics) | runs/full_pass_1.rst |
 | Clock insertion delay | 350 ps | 467 ps at SS, 285 ps at FF (open) | `scripts/clock_insertion.tcl`, runs/full_pass_1.rst |
 | Global-route overflow | 0 | 0 after the first pass and after repair | runs/full_pass_1.rst |
+| Detailed-route violations | 0 | 0 | runs/full_pass_1.rst |
+| Routed setup and hold, extracted | met at SS and FF | -237.9 ps setup at SS, -41.3 ps hold at FF (open) | `flow/pnr/finish.tcl`, runs/full_pass_1.rst |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (one proved equal) | `signoff --only mutants` |
 | SLVT instances | none | none (synthesized and placed netlists) | `make vt_mix`, synthesis library guard |
@@ -56,8 +59,10 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
   rule chose one lane, for which the limit restates as 2,348.
 - The clock insertion delay is over 350 ps: the tree builder pads every branch
   to the deepest one, which runs through a unit gate and a register-level gate.
-- Routing, GDS and the full sign-off run are in progress in the first full
-  pass (runs/full_pass_1.rst); no DRC, LVS, IR-drop or power figure exists yet.
+- The first full pass (runs/full_pass_1.rst) reached a routed database with
+  no router violation and a GDS, but misses setup by 238 ps at SS and hold by
+  41 ps at FF, in the packer's half-line slots. The full `signoff run` has not
+  been made on it; no DRC, LVS, IR-drop or power figure exists yet.
 - Three mutants survive. One changes no output (the merge gate's clear term is
   already covered by its busy term). One shows only as one core cycle of IDLE
   latency after a core reset, and one only as the W rate after a stall; the
