@@ -692,9 +692,9 @@ scripts measure the rest.
 13 Verification status
 ======================
 
-Table 18 gives the runs made so far and their results. The routed database,
-the GDS and a full sign-off run do not exist yet, so timing with extracted
-parasitics, power, IR drop, DRC and LVS have not been run.
+Table 18 gives the runs made so far and their results. A full sign-off run
+has not been made on the routed database, so sign-off timing, power, IR
+drop, DRC and LVS have no figure yet.
 
 .. table:: Table 18. Runs and results
 
@@ -719,6 +719,8 @@ parasitics, power, IR drop, DRC and LVS have not been run.
    Placed timing, func at SS, ideal clocks       Placed database         +21.5 ps setup
    Timing after the tree and repair              Clock-tree database     +14.0 ps setup at SS, +3.4 ps hold at FF
    Global route                                  Clock-tree database     No overflow before or after repair
+   Detailed route, fill, GDS                     Global-route database   No router violation; -237.9 ps setup at SS and
+                                                                         -41.3 ps hold at FF with extracted parasitics
    ============================================  ======================  ==================================================
 
 The clock-tree and global-route figures use placement and global-route
