@@ -12,15 +12,15 @@ ROUTE_VIEWS   := $(BUILD)/views/fakeram_256x128.lib $(BUILD)/views/fakeregfile_1
 PYTHON_EXE    ?= python3
 
 # Every stage runs in a fresh session, logs under build/pnr/logs and records
-# its wall time and peak memory beside the log.
+# its wall time beside the log.
 # $(1): stage script, $(2): log name
 define route_run
 	mkdir -p $(ROUTE_LOGS)
-	/usr/bin/time -f '%e s %M KB' -o $(ROUTE_LOGS)/$(2).time \
-	    openroad -no_init -threads $(ROUTE_THREADS) -exit $(ROUTE_SCRIPTS)/$(1).tcl \
-	    > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/$(2).log; exit 1; }
+	start=$$(date +%s); \
+	openroad -no_init -threads $(ROUTE_THREADS) -exit $(ROUTE_SCRIPTS)/$(1).tcl \
+	    > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/$(2).log; exit 1; }; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/$(2).time
 	grep -E '^(Saved|\[ERROR|Error)' $(ROUTE_LOGS)/$(2).log || true
-	cat $(ROUTE_LOGS)/$(2).time
 endef
 
 .PHONY: cts groute droute finish gds route clock_insertion clock_insertion_cts \
@@ -51,11 +51,9 @@ $(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/11_droute.odb
 	$(call route_run,finish,12_finish)
 
 $(ROUTE_DIR)/final.gds: $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR)/final.odb $(BUILD)/kit/kit.tcl
-	/usr/bin/time -f '%e s %M KB' -o $(ROUTE_LOGS)/13_gds.time \
-	    $(PYTHON_EXE) $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR) $(BUILD)/kit/kit.tcl \
+	$(PYTHON_EXE) $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR) $(BUILD)/kit/kit.tcl \
 	    > $(ROUTE_LOGS)/13_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/13_gds.log; exit 1; }
 	tail -n 3 $(ROUTE_LOGS)/13_gds.log
-	cat $(ROUTE_LOGS)/13_gds.time
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay, one session a corner

@@ -67,7 +67,12 @@ set spef [file join $pnr_dir final.spef]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file [file join $kit_platform rcx_patterns.rules]
 write_spef $spef
-read_spef $spef
+
+# The kit has one set of extraction rules. The SPEF is read into each corner
+# on its own, since a single read leaves the fast corner's hold a few ps off.
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+}
 
 report_checks -path_delay max -group_path_count 10 -format end > [file join $reports_dir final_paths.rpt]
 report_checks -path_delay min -group_path_count 10 -format end >> [file join $reports_dir final_paths.rpt]
