@@ -20,8 +20,9 @@ in the north.
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run behind it. Figures come from commit 0b6a5bb's RTL
-(frozen) and the flow of this commit, unless a row says otherwise.
+measured, with the run behind it. Figures come from the RTL of commit 0b6a5bb
+(frozen) and the flow scripts of this commit. The first full pass ran detailed
+routing at 12 threads, where `make` pins 8.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,7 +34,7 @@ measured, with the run behind it. Figures come from commit 0b6a5bb's RTL
 | Clock insertion delay | 350 ps | 467 ps at SS, 285 ps at FF (open) | `scripts/clock_insertion.tcl`, runs/full_pass_1.rst |
 | Global-route overflow | 0 | 0 after the first pass and after repair | runs/full_pass_1.rst |
 | Detailed-route violations | 0 | 0 | runs/full_pass_1.rst |
-| Routed setup and hold, extracted | met at SS and FF | -237.9 ps setup at SS, -41.3 ps hold at FF (open) | `flow/pnr/finish.tcl`, runs/full_pass_1.rst |
+| Routed setup and hold, extracted | met at SS and FF | -237.9 ps setup at SS; hold -41.3 ps (func, FF), -110.7 ps (shift, FF) (open) | `signoff --only timing`, runs/signoff_partial_1.rst |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff --only coverage` |
 | Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (one proved equal) | `signoff --only mutants` |
 | SLVT instances | none | none (synthesized and placed netlists) | `make vt_mix`, synthesis library guard |
@@ -60,9 +61,13 @@ Open, each listed in `signoff/pending` where the sign-off command judges it:
 - The clock insertion delay is over 350 ps: the tree builder pads every branch
   to the deepest one, which runs through a unit gate and a register-level gate.
 - The first full pass (runs/full_pass_1.rst) reached a routed database with
-  no router violation and a GDS, but misses setup by 238 ps at SS and hold by
-  41 ps at FF, in the packer's half-line slots. The full `signoff run` has not
-  been made on it; no DRC, LVS, IR-drop or power figure exists yet.
+  no router violation and a GDS. The sign-off groups run on it
+  (runs/signoff_partial_1.rst) pass placement, macros, grid, routing,
+  structure, crossings, parasitics, corners, constraints, exceptions and SDC,
+  and fail slack (-237.9 ps setup at SS, -110.7 ps hold in shift at FF), clock
+  slew (349 ps at 57 packer flops) and electrical slew, all in the stream
+  packer. A whole `signoff run` (gatesim, equivalence, power, IR drop, DRC,
+  LVS) has not been made, so `runs/signoff.csv` is not recorded yet.
 - Three mutants survive. One changes no output (the merge gate's clear term is
   already covered by its busy term). One shows only as one core cycle of IDLE
   latency after a core reset, and one only as the W rate after a stall; the
