@@ -11,7 +11,7 @@ place_plain,"LANES=2, 91519 cells",7 placed,0.0025,0.000,,gpl 0.0991,,11555.2,pn
 place_5,"LANES=1, 57282 cells",9 placed timing,0.0215,0.000,-0.0101,gpl 0.0993,,7694.8,pnr_place_3.rst
 route_1,"LANES=2, 95255 instances",global route repair (stopped),-0.126,-10.947,-0.001,0,,,route_1.rst
 route_2,"LANES=2, 95255 instances",clock tree,-0.178,-14.831,0.002,,,,route_2.rst
-route_3,"LANES=2, 95255 instances",clock tree,-0.021,-0.021,0.002,,,12204.6,route_3.rst
+route_3,"LANES=2, 95255 instances","detailed route, fill, GDS",-0.2218,-8.298,-0.1671,0,0 (router),12623.0,route_3.rst
 full_pass_1_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0140,0.000,0.0034,,,16489.2,full_pass_1.rst
 full_pass_1_groute,"LANES=1, 57282 cells","global route, repaired",0.0008,,-0.0062,0,,,full_pass_1.rst
 full_pass_1_route,"LANES=1, 57282 cells","detailed route, fill, GDS",-0.2379,-7.087,-0.0413,0,0 (router),16581.2,full_pass_1.rst
