@@ -23,7 +23,7 @@ define route_run
 	grep -E '^(Saved|\[ERROR|Error)' $(ROUTE_LOGS)/$(2).log || true
 endef
 
-.PHONY: cts groute droute finish gds route clock_insertion clock_insertion_cts \
+.PHONY: cts groute droute eco finish gds route clock_insertion clock_insertion_cts \
         clock_insertion_case
 
 # ------------------------------------------------------------------------------
@@ -33,6 +33,7 @@ endef
 cts:    $(ROUTE_DIR)/9_cts.odb
 groute: $(ROUTE_DIR)/10_groute.odb
 droute: $(ROUTE_DIR)/11_droute.odb
+eco:    $(ROUTE_DIR)/12_eco.odb
 finish: $(ROUTE_DIR)/final.odb
 gds:    $(ROUTE_DIR)/final.gds
 route:  gds clock_insertion
@@ -47,13 +48,16 @@ $(ROUTE_DIR)/10_groute.odb: $(ROUTE_SCRIPTS)/groute.tcl $(ROUTE_DIR)/9_cts.odb
 $(ROUTE_DIR)/11_droute.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/10_groute.odb
 	$(call route_run,droute,11_droute)
 
-$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/11_droute.odb
-	$(call route_run,finish,12_finish)
+$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/11_droute.odb
+	$(call route_run,eco,12_eco)
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/12_eco.odb
+	$(call route_run,finish,13_finish)
 
 $(ROUTE_DIR)/final.gds: $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR)/final.odb $(BUILD)/kit/kit.tcl
 	$(PYTHON_EXE) $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR) $(BUILD)/kit/kit.tcl \
-	    > $(ROUTE_LOGS)/13_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/13_gds.log; exit 1; }
-	tail -n 3 $(ROUTE_LOGS)/13_gds.log
+	    > $(ROUTE_LOGS)/14_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/14_gds.log; exit 1; }
+	tail -n 3 $(ROUTE_LOGS)/14_gds.log
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay, one session a corner

@@ -4,8 +4,9 @@
 
 # Prints the [power] sources of the sign-off configuration. Each rail has bumps
 # on a 50 um grid, VSS offset from VDD by half a pitch in both directions. A
-# bump is a 16 um pad joined to the nearest M9 strap of its rail (at most half
-# the 21.6 um strap pitch away), which it feeds at three points 6 um apart.
+# bump is a 16 um pad joined to the nearest M9 strap of its rail (at most 11 um
+# away; the rail's straps are 10.8 um apart), which it feeds at three points
+# 6 um apart.
 
 read_db $::env(BUMP_DB)
 set block [ord::get_db_block]

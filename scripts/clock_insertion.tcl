@@ -125,6 +125,24 @@ dict for {clock entries} $arrivals {
         if {[lindex $entry 0] > $limit} { incr over }
     }
 }
+
+# The same arrivals by unit, the first part of each sink's instance name
+puts $channel ""
+puts $channel [format "%-10s %-24s %6s %8s %8s %8s" clock unit count min mean max]
+dict for {clock entries} $arrivals {
+    set units [dict create]
+    foreach entry $entries {
+        set unit [lindex [split [lindex $entry 2] .] 0]
+        if {![string match u_* $unit] && ![string match g_* $unit]} { set unit top }
+        dict lappend units $unit [lindex $entry 0]
+    }
+    foreach unit [lsort [dict keys $units]] {
+        set times [dict get $units $unit]
+        puts $channel [format "%-10s %-24s %6d %8.1f %8.1f %8.1f" $clock $unit [llength $times] \
+            [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+            [tcl::mathfunc::max {*}$times]]
+    }
+}
 close $channel
 puts [exec cat $report]
 

@@ -104,27 +104,255 @@ $east_gate setLocation {*}[$merge_gate getLocation]
 $east_gate setPlacementStatus PLACED
 puts "Merge clock gate cloned, $moved sinks moved east"
 
+proc place_at {inst x y} {
+    $inst setLocation [dbu $x] [dbu $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc new_clock_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+# ------------------------------------------------------------------------------
+# Register-level gates split by place
+# ------------------------------------------------------------------------------
+
+# Synthesis gives each enable one gate, and some of them serve 64 to 256
+# registers spread over 100 um, such as the packer's half-line slots and the
+# input buffer's entries. A tree below such a gate takes three levels on top
+# of the unit tree above it. Each of these gates is split here into clones,
+# one for each compact group of its registers, placed at the group's centre
+# and driving it directly, so the unit tree reaches the clones instead.
+set split_max_sinks [env_or CTS_SPLIT_SINKS 24]
+set split_max_span  [env_or CTS_SPLIT_SPAN 30.0]
+set split_master    ICGx4_ASAP7_75t_L
+
+# Groups of sinks, each a list of {iterm x y}, by halving along the longer side
+proc sink_groups {sinks} {
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $::split_max_sinks && $width + $height <= $::split_max_span} {
+        return [list $sinks]
+    }
+    set index [expr {$width >= $height ? 1 : 2}]
+    set sorted [lsort -real -index $index $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                   [sink_groups [lrange $sorted $half end]]]
+}
+
+set split_gates 0
+set split_clones 0
+foreach gate [$block getInsts] {
+    set master_name [[$gate getMaster] getName]
+    if {![string match ICG* $master_name] || $master_name eq "ICGx8DC_ASAP7_75t_L"} { continue }
+    set gclk_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gclk_net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm [microns $x] [microns $y]]
+    }
+    $gate swapMaster [$db findMaster $split_master]
+    set groups [sink_groups $sinks]
+    set base_name [regsub -all {[^A-Za-z0-9_.]+} [bare_name $gclk_net] _]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block [$db findMaster $split_master] "[$gate getName]_split_$index"]
+            foreach pin {CLK ENA SE} {
+                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [new_clock_net "${base_name}_split_$index"]
+            [$clone findITerm GCLK] connect $net
+            foreach sink $group {
+                set iterm [lindex $sink 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr split_clones
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        place_at $clone $x $y
+        incr index
+    }
+    if {[llength $groups] > 1} { incr split_gates }
+}
+puts "Register-level gates: $split_gates split into $split_clones more clones, all $split_master"
+
+# ------------------------------------------------------------------------------
+# Clock root and unit gates
+# ------------------------------------------------------------------------------
+
+# The plan budgets about 80 ps from the core_clk pin to the unit gates and
+# 270 ps below them. The tree builder, left to itself, pads every branch to
+# the deepest one through both gate levels and reached 467 ps. The root is
+# therefore built here: an input buffer at the west pin, a repeater half way,
+# and the root net at the centre of the logic, just north of the
+# write-combining macros, with the unit gates beside it. The registers that
+# no unit gate serves get a branch buffer of their own at the root.
+set root_buffer BUFx16f_ASAP7_75t_L
+
+set port_net [[$block findBTerm core_clk] getNet]
+set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [microns [$pin_box xMax]]
+set pin_y [microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+
+set wcb_top 0.0
+set wcb_x {}
+foreach macro [macros_of $macro_wcb] {
+    set box [$macro getBBox]
+    set wcb_top [expr {max($wcb_top, [microns [$box yMax]])}]
+    lappend wcb_x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+}
+set root_x [expr {([tcl::mathfunc::min {*}$wcb_x] + [tcl::mathfunc::max {*}$wcb_x]) / 2}]
+set root_y [expr {$wcb_top + 2 * $macro_halo}]
+
+set unit_gates {}
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "ICGx8DC_ASAP7_75t_L"} { lappend unit_gates $inst }
+}
+if {[llength $unit_gates] != 5} {
+    puts stderr "Error: expected five unit clock gates on core_clk, found [llength $unit_gates]"
+    exit 1
+}
+
+# Each unit gate's clock pin loads 5.7 fF, so the five gates and the free
+# branch are shared between two root buffers: on one net their slow edge
+# added 50 ps to the gates' own delay.
+set master [$db findMaster $root_buffer]
+set clock_in     [odb::dbInst_create $block $master clock_in]
+set clock_mid    [odb::dbInst_create $block $master clock_mid]
+set clock_root_0 [odb::dbInst_create $block $master clock_root_0]
+set clock_root_1 [odb::dbInst_create $block $master clock_root_1]
+set clock_free   [odb::dbInst_create $block $master clock_free]
+set trunk_net  [new_clock_net core_clk_trunk]
+set mid_net    [new_clock_net core_clk_mid]
+set root_net_0 [new_clock_net core_clk_root_0]
+set root_net_1 [new_clock_net core_clk_root_1]
+set free_net   [new_clock_net core_clk_free]
+
+foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {$inst ni $unit_gates} {
+        $iterm connect $free_net
+    } elseif {[lsearch $unit_gates $inst] < 3} {
+        $iterm connect $root_net_0
+    } else {
+        $iterm connect $root_net_1
+    }
+}
+[$clock_in     findITerm A] connect $port_net
+[$clock_in     findITerm Y] connect $trunk_net
+[$clock_mid    findITerm A] connect $trunk_net
+[$clock_mid    findITerm Y] connect $mid_net
+[$clock_root_0 findITerm A] connect $mid_net
+[$clock_root_0 findITerm Y] connect $root_net_0
+[$clock_root_1 findITerm A] connect $mid_net
+[$clock_root_1 findITerm Y] connect $root_net_1
+[$clock_free   findITerm A] connect $root_net_1
+[$clock_free   findITerm Y] connect $free_net
+
+place_at $clock_in  [expr {$pin_x + 1.0}] $pin_y
+place_at $clock_mid [expr {($pin_x + $root_x) / 2}] [expr {($pin_y + $root_y) / 2}]
+place_at $clock_root_0 [expr {$root_x - 4.5}] [expr {$root_y + 1.08}]
+place_at $clock_root_1 [expr {$root_x + 4.5}] [expr {$root_y + 1.08}]
+place_at $clock_free   [expr {$root_x + 9.0}] [expr {$root_y + 1.08}]
+set offset -9.0
+foreach gate $unit_gates {
+    place_at $gate [expr {$root_x + $offset}] $root_y
+    set offset [expr {$offset + 4.5}]
+}
+
+# The free branch's registers in the band under the write-combining macros
+# (the W register and the flush's line registers) get a branch of their own.
+# It runs down the channel of the west macro pair, with a repeater half way,
+# to a branch buffer in the middle of the band.
+set wcb_macros [macros_of $macro_wcb]
+set wcb_bottom [microns [[[lindex $wcb_macros 0] getBBox] yMin]]
+set channel_x [expr {([microns [[[lindex $wcb_macros 0] getBBox] xMax]] + [microns [[[lindex $wcb_macros 1] getBBox] xMin]]) / 2}]
+set band_y [expr {([microns [[$block getCoreArea] yMin]] + $wcb_bottom) / 2}]
+
+set clock_south_feed [odb::dbInst_create $block $master clock_south_feed]
+set clock_south      [odb::dbInst_create $block $master clock_south]
+set south_feed_net [new_clock_net core_clk_south_feed]
+set south_net      [new_clock_net core_clk_south]
+foreach iterm [$free_net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    lassign [[$iterm getInst] getLocation] x y
+    if {[microns $y] < $wcb_bottom} {
+        $iterm disconnect
+        $iterm connect $south_net
+    }
+}
+[$clock_south_feed findITerm A] connect $root_net_0
+[$clock_south_feed findITerm Y] connect $south_feed_net
+[$clock_south      findITerm A] connect $south_feed_net
+[$clock_south      findITerm Y] connect $south_net
+place_at $clock_south_feed $channel_x [expr {($root_y + $wcb_bottom) / 2}]
+place_at $clock_south      $root_x $band_y
+puts [format "South branch: %d registers and gates below %.1f um, fed down the channel at x %.1f um" \
+    [expr {[llength [$south_net getITerms]] - 1}] $wcb_bottom $channel_x]
+puts [format "Clock root at %.1f %.1f um, fed from the pin at %.1f %.1f um; %d unit gates beside it, %d registers and gates on the free branch" \
+    $root_x $root_y $pin_x $pin_y [llength $unit_gates] [expr {[llength [$free_net getITerms]] - 1}]]
+
+detailed_placement
+
+# The tree builder moves the driver of each net that it builds to the centre
+# of the net's sinks, which took the gates up to 130 um from the root. The
+# root's cells are fixed in place before it runs.
+foreach inst [list $clock_in $clock_mid $clock_root_0 $clock_root_1 $clock_free $clock_south_feed $clock_south {*}$unit_gates] {
+    $inst setPlacementStatus FIRM
+    lassign [$inst getLocation] x y
+    puts [format "  %-40s %-22s at %6.1f %6.1f" [bare_name $inst] [[$inst getMaster] getName] [microns $x] [microns $y]]
+}
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
+# A tree is built for each unit gate's net, for the free branch and for
+# apb_pclk. The trunk above the unit gates is the one built here, and the
+# register-level clones drive their groups directly. The builder gives a net
+# behind a gate no tree unless it is named.
+set tree_nets [list [$free_net getName] [$south_net getName]]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ICGx8DC_ASAP7_75t_L"} { continue }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} { continue }
+    # The builder finds -clk_nets by plain name, so escaped names are renamed
+    if {![regexp {^[A-Za-z0-9_.]+$} [$net getName]]} {
+        $net rename [regsub -all {[^A-Za-z0-9_.]+} [bare_name $net] _]
+    }
+    lappend tree_nets [$net getName]
+}
+lappend tree_nets [[[$block findBTerm apb_pclk] getNet] getName]
+puts "Clock nets given a tree: [llength $tree_nets]"
+
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Larger sink clusters, and branch-point buffers only on branches over 80 um,
-# keep the tree shallow. Levels are balanced across the unit and register
-# clock gates: without it the gated branches differed by up to 335 ps and hold
-# repair ran out of buffers (RSZ-0060). Dummy loads are left out: with both corners loaded
+# keep each tree shallow. Dummy loads are left out: with both corners loaded
 # the builder picks an RVT inverter for them and stops with CTS-0118.
 clock_tree_synthesis \
+    -clk_nets $tree_nets \
     -buf_list $tree_buffers \
     -root_buf BUFx12_ASAP7_75t_L \
     -sink_clustering_enable \
     -sink_clustering_size 30 \
-    -sink_clustering_max_diameter 40 \
-    -branching_point_buffers_distance 80 \
+    -sink_clustering_max_diameter 25 \
+    -branching_point_buffers_distance [env_or CTS_BRANCH 80] \
     -repair_clock_nets \
-    -dont_use_dummy_load \
-    -balance_levels
+    -dont_use_dummy_load
 
 # ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -194,7 +422,11 @@ report_clock_latency > [file join $reports_dir cts_latency_before_repair.rpt]
 set hold_margin 5
 set hold_buffer_percent 40
 
+# The scan enable is held at 0 in func, and the resizer passes over a constant
+# net, so it is freed for the electrical repair (as at placement)
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent

@@ -83,13 +83,21 @@ estimate_parasitics -global_routing
 report_worst_slack -max > [file join $reports_dir groute_before_repair.rpt]
 report_worst_slack -min >> [file join $reports_dir groute_before_repair.rpt]
 
+# The scan enable is held at 0 in func, and the resizer passes over a constant
+# net, so it is freed for the electrical repair (as at placement)
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
 
+# Setup is repaired with a margin at global route: the kit's extraction read
+# the packer's long nets up to 240 ps slower than the global-route estimate
+# on the first full pass, and the routed repair stage takes the rest.
+set groute_setup_margin 20
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $groute_setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
     -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
