@@ -60,8 +60,11 @@ foreach inst [$block getInsts] {
     set master_name [$master getName]
     if {![info exists clock_pins($master_name)]} {
         set clock_pins($master_name) {}
+        # A macro's every clock pin counts: the summary banks' write clock
+        # is no register clock in their views
+        set property [expr {[$master isBlock] ? "is_clock" : "is_register_clock"}]
         foreach lib_pin [get_lib_pins -quiet $master_name/*] {
-            if {[get_property $lib_pin is_register_clock]} {
+            if {[get_property $lib_pin $property]} {
                 lappend clock_pins($master_name) [get_name $lib_pin]
             }
         }

@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         if {$net eq "NULL" || ![$iterm isInputSignal]} { continue }
         set lib_pin [get_lib_pins -quiet [[$inst getMaster] getName]/[[$iterm getMTerm] getName]]
-        if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_register_clock]} { continue }
+        # Every clock pin of a macro, the summary banks' read clocks as well
+        if {$lib_pin eq "" || ![get_property [lindex $lib_pin 0] is_clock]} { continue }
         set flops {}
         foreach sink [$net getITerms] {
             set sink_master [[$sink getInst] getMaster]
@@ -194,10 +195,11 @@ puts "Register-level gates: $split_gates split into $split_clones more clones, a
 # The plan budgets about 80 ps from the core_clk pin to the unit gates and
 # 270 ps below them. The tree builder, left to itself, pads every branch to
 # the deepest one through both gate levels and reached 467 ps. The root is
-# therefore built here: an input buffer at the west pin, a repeater half way,
-# and the root net at the centre of the logic, just north of the
-# write-combining macros, with the unit gates beside it. The registers that
-# no unit gate serves get a branch buffer of their own at the root.
+# therefore built here: an input buffer at the west pin drives two root
+# buffers at the centre of the logic, just north of the write-combining
+# macros, with the unit gates beside them. The registers that no unit gate
+# serves get a branch buffer of their own at the root. A repeater half way
+# along the 100 um trunk made it 7 ps slower.
 set root_buffer BUFx16f_ASAP7_75t_L
 
 set port_net [[$block findBTerm core_clk] getNet]
@@ -230,12 +232,10 @@ if {[llength $unit_gates] != 5} {
 # added 50 ps to the gates' own delay.
 set master [$db findMaster $root_buffer]
 set clock_in     [odb::dbInst_create $block $master clock_in]
-set clock_mid    [odb::dbInst_create $block $master clock_mid]
 set clock_root_0 [odb::dbInst_create $block $master clock_root_0]
 set clock_root_1 [odb::dbInst_create $block $master clock_root_1]
 set clock_free   [odb::dbInst_create $block $master clock_free]
 set trunk_net  [new_clock_net core_clk_trunk]
-set mid_net    [new_clock_net core_clk_mid]
 set root_net_0 [new_clock_net core_clk_root_0]
 set root_net_1 [new_clock_net core_clk_root_1]
 set free_net   [new_clock_net core_clk_free]
@@ -253,17 +253,14 @@ foreach iterm [$port_net getITerms] {
 }
 [$clock_in     findITerm A] connect $port_net
 [$clock_in     findITerm Y] connect $trunk_net
-[$clock_mid    findITerm A] connect $trunk_net
-[$clock_mid    findITerm Y] connect $mid_net
-[$clock_root_0 findITerm A] connect $mid_net
+[$clock_root_0 findITerm A] connect $trunk_net
 [$clock_root_0 findITerm Y] connect $root_net_0
-[$clock_root_1 findITerm A] connect $mid_net
+[$clock_root_1 findITerm A] connect $trunk_net
 [$clock_root_1 findITerm Y] connect $root_net_1
 [$clock_free   findITerm A] connect $root_net_1
 [$clock_free   findITerm Y] connect $free_net
 
 place_at $clock_in  [expr {$pin_x + 1.0}] $pin_y
-place_at $clock_mid [expr {($pin_x + $root_x) / 2}] [expr {($pin_y + $root_y) / 2}]
 place_at $clock_root_0 [expr {$root_x - 4.5}] [expr {$root_y + 1.08}]
 place_at $clock_root_1 [expr {$root_x + 4.5}] [expr {$root_y + 1.08}]
 place_at $clock_free   [expr {$root_x + 9.0}] [expr {$root_y + 1.08}]
@@ -310,7 +307,7 @@ detailed_placement
 # The tree builder moves the driver of each net that it builds to the centre
 # of the net's sinks, which took the gates up to 130 um from the root. The
 # root's cells are fixed in place before it runs.
-foreach inst [list $clock_in $clock_mid $clock_root_0 $clock_root_1 $clock_free $clock_south_feed $clock_south {*}$unit_gates] {
+foreach inst [list $clock_in $clock_root_0 $clock_root_1 $clock_free $clock_south_feed $clock_south {*}$unit_gates] {
     $inst setPlacementStatus FIRM
     lassign [$inst getLocation] x y
     puts [format "  %-40s %-22s at %6.1f %6.1f" [bare_name $inst] [[$inst getMaster] getName] [microns $x] [microns $y]]

@@ -1,0 +1,173 @@
+# ==============================================================================
+# eco.tcl: repair on extracted parasitics of the routed database
+# ==============================================================================
+
+# The placement and global-route estimates come out up to 240 ps optimistic
+# against the kit's extraction on the packer's long slot-write nets (first full
+# pass). This stage extracts the routed database, repairs slew, setup and hold
+# on those parasitics, legalizes only the new and resized cells, and routes
+# again only the nets whose pins changed or moved.
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 11_droute
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Corners and extracted parasitics
+# ------------------------------------------------------------------------------
+
+define_corners slow fast
+foreach {corner kit_corner} {slow SS fast FF} {
+    foreach lib $kit_libs($kit_corner) { read_liberty -corner $corner $lib }
+    foreach macro [list $macro_wcb $macro_summary] {
+        read_liberty -corner $corner [file join $views_dir $macro.lib]
+    }
+}
+
+set ::clock_tree_built 1
+read_sdc $sdc_func
+source [file join $kit_platform setRC.tcl]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $kit_dont_use
+
+proc extract_and_read {name} {
+    set spef [file join $::pnr_dir $name.spef]
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file [file join $::kit_platform rcx_patterns.rules]
+    write_spef $spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc slack_table {title} {
+    set lines [list $title [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
+    foreach corner {slow fast} {
+        lappend lines [format "%-8s %10.4f %12.3f %10.4f %12.3f" $corner \
+            [expr {[sta::worst_slack_scene $corner max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner max] * 1e9}] \
+            [expr {[sta::worst_slack_scene $corner min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $corner min] * 1e9}]]
+    }
+    return [join $lines \n]
+}
+
+extract_and_read 11_droute
+set before_table [slack_table "Routed, before repair"]
+puts $before_table
+report_check_types -max_slew -max_capacitance -violators > [file join $reports_dir eco_before_electrical.rpt]
+
+# ------------------------------------------------------------------------------
+# State before the edits
+# ------------------------------------------------------------------------------
+
+proc instance_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [list PIN [$bterm getName]] }
+    return [lsort $pins]
+}
+
+foreach inst [$block getInsts] {
+    set before_inst([$inst getName]) [instance_state $inst]
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set before_net([$net getName]) [net_state $net]
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set hold_margin 5
+set hold_buffer_percent 40
+
+global_route -start_incremental
+
+# The scan enable is held at 0 in func, and the resizer passes over a constant
+# net, so it is freed for the electrical repair (as at placement)
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+    -max_buffer_percent $hold_buffer_percent
+
+# Only new and resized cells move in legalization
+set held {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} { continue }
+    if {[info exists before_inst($name)] && $before_inst($name) eq [instance_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+
+# Wires of nets whose pins changed or moved are taken up
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set name [$net getName]
+    if {[info exists before_net($name)] && $before_net($name) eq [net_state $net]} { continue }
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+}
+set new_cells [expr {[llength [$block getInsts]] - [array size before_inst]}]
+puts "ECO: $new_cells new cells, [expr {[llength [$block getInsts]] - [llength $held]}] moved or resized, $rerouted nets to route again"
+
+global_route -end_incremental
+
+# ------------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ------------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc [file join $reports_dir eco_drc.rpt] \
+    -drc_report_iter_step 5 \
+    -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+set unrouted [expr {![design_is_routed -verbose]}]
+
+# ------------------------------------------------------------------------------
+# Report
+# ------------------------------------------------------------------------------
+
+extract_and_read 12_eco
+set after_table [slack_table "Routed, after repair"]
+
+set channel [open [file join $reports_dir eco.rpt] w]
+puts $channel $before_table
+puts $channel ""
+puts $channel $after_table
+puts $channel ""
+puts $channel [format "%-26s %8d" "new cells" $new_cells]
+puts $channel [format "%-26s %8d" "nets routed again" $rerouted]
+puts $channel [format "%-26s %8d" "router violations" $violations]
+puts $channel [format "%-26s %8d" "unrouted nets found" $unrouted]
+close $channel
+puts [exec cat [file join $reports_dir eco.rpt]]
+report_check_types -max_slew -max_capacitance -violators > [file join $reports_dir eco_after_electrical.rpt]
+
+if {$violations > 0 || $unrouted} {
+    puts stderr "Error: the ECO route left $violations violations and unrouted nets: $unrouted"
+    save_stage 12_eco_failed
+    exit 1
+}
+
+save_stage 12_eco
