@@ -544,6 +544,28 @@ at SS with slow edges, and with a tree of RVT buffers the insertion would come
 to 360 to 400 ps. The clock buffers are therefore LVT, and the tree is routed on
 M5 and M6.
 
+The tree stage builds the top of the tree itself, since the tree builder, given
+the whole clock, pads every branch to the deepest path through both gate
+levels (467 ps at SS on the first full pass). An input buffer
+(``BUFx16f_ASAP7_75t_L``) at the west pin drives two root buffers at the centre
+of the logic, just north of the write-combining macros, and the five unit gates
+(the merge gate has a clone for the east banks) stand beside them, shared
+between the two root nets. A third buffer there drives the registers that no
+unit gate serves, and a branch of two more buffers runs down the channel of
+the west write-combining pair to the W register in the band under the macros.
+These cells are fixed before the tree builder runs, which then builds one tree
+for each unit gate's net, for that free branch and for ``apb_pclk``.
+
+A register-level gate that serves registers spread far apart, such as the
+packer's half-line slots or the input buffer's entries, is split into clones
+(``ICGx4_ASAP7_75t_L``), one for each group of at most 24 registers within
+30 um (width plus height), placed at the group's centre and driving it
+directly. The clones have the gate's clock, enable and test enable, so the
+logic is unchanged. Every macro clock pin is taken off before the tree and
+hung afterwards on a leaf buffer of its own, driven from the net that feeds
+the leaf of the nearest register of the same gated clock. The trials behind
+these choices are in the clock-tree record of the one-lane design (runs/).
+
 10.4 Scan
 ---------
 
@@ -665,6 +687,21 @@ M7, M8 and M9. Signals route on M1 to M7 only. A macro grid reaches the M4
 supply pins of each macro. The IR drop is judged with the supply fed at bumps
 on M9, 50 um apart for each rail, each modelled as several source points across
 its pad. The limit is 3% per rail, or 21 mV at the TT supply of 0.7 V.
+
+The straps are 0.12 um wide on M5 and 0.288 um on M6, a pair every 5.4 um;
+0.544 um on M7, a pair every 10.8 um; and 1.6 um on M8 and M9, also a pair
+every 10.8 um. M8 and M9 carry no signal, so their density costs no routing.
+With the M8 and M9 pairs 21.6 um apart the first full pass dropped 3.27% on
+VSS (22.9 mV), over the limit, and 1.37% on VDD.
+
+The bumps are placed as a chip's bump array would lie over the block: a 50 um
+grid for each rail, VDD at (25 + 50i, 25 + 50j) um from the die's corner and
+VSS offset by half a pitch in both directions, so that the nearest bump of the
+other rail is 35 um away. Each bump is a 16 um pad that lands on the nearest
+M9 strap of its rail (within 11 um) and feeds it at three points 6 um apart.
+On this die that gives twelve VDD bumps and six VSS bumps, which is the worse
+case for VSS that the block is judged in. ``scripts/bump_sources.tcl`` writes
+the points into the sign-off configuration from the power-grid database.
 
 12 Targets
 ==========
