@@ -28,6 +28,15 @@ foreach {corner kit_corner} {slow SS fast FF} {
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
+
+# Scan chain links are hold paths in shift. The func constraints take the SI
+# pins out of timing; here they are timed for hold only, with the func clocks,
+# which reach every flop through the same tree as in shift, so the one repair
+# mends the hold of both modes. After the tree the links missed hold by up to
+# 164 ps at FF, where one end hangs below a register-level gate.
+set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+unset_path_exceptions -to $si_pins
+set_false_path -setup -to $si_pins
 source [file join $kit_platform setRC.tcl]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $kit_dont_use
