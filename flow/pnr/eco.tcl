@@ -173,10 +173,15 @@ close $channel
 puts [exec cat [file join $reports_dir eco.rpt]]
 report_check_types -max_slew -max_capacitance -violators > [file join $reports_dir eco_after_electrical.rpt]
 
-if {$violations > 0 || $unrouted} {
-    puts stderr "Error: the ECO route left $violations violations and unrouted nets: $unrouted"
+# Open nets stop the flow. Router violations are reported and left to the
+# sign-off DRC, so that the run still reaches a GDS and a verdict.
+if {$unrouted} {
+    puts stderr "Error: the ECO route left unrouted nets"
     save_stage 12_eco_failed
     exit 1
+}
+if {$violations > 0} {
+    puts "Warning: the ECO route left $violations router violations, see [file join $reports_dir eco_drc.rpt]"
 }
 
 save_stage 12_eco
