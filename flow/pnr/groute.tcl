@@ -21,14 +21,6 @@ foreach {corner kit_corner} {slow SS fast FF} {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-# Scan chain links are hold paths in shift. The func constraints take the SI
-# pins out of timing; here they are timed for hold only, with the func clocks,
-# which reach every flop through the same tree as in shift, so that hold
-# repair mends both modes.
-set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
-unset_path_exceptions -to $si_pins
-set_false_path -setup -to $si_pins
-
 source [file join $kit_platform setRC.tcl]
 set_dont_use $kit_dont_use
 
