@@ -6,7 +6,14 @@
 # against the kit's extraction on the packer's long slot-write nets (first full
 # pass). This stage extracts the routed database, repairs slew, setup and hold
 # on those parasitics, legalizes only the new and resized cells, and routes
-# again only the nets whose pins changed or moved.
+# the design again from its global route.
+#
+# Routing only the changed nets, with global_route -start_incremental and
+# -end_incremental around the repair and their wires taken up, failed on the
+# second full pass: the detailed router's first iteration on the routed
+# database counted two million violations and stopped on broken nets that
+# the repair had not touched. Every wire is therefore taken up, and the
+# design is routed again, as the global-route and detailed-route stages do.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -74,40 +81,27 @@ proc instance_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-proc net_state {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] {*}[$inst getLocation]]
-    }
-    foreach bterm [$net getBTerms] { lappend pins [list PIN [$bterm getName]] }
-    return [lsort $pins]
-}
-
 foreach inst [$block getInsts] {
     set before_inst([$inst getName]) [instance_state $inst]
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
-    set before_net([$net getName]) [net_state $net]
 }
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-set hold_margin 5
+# The routes after the repair differ from those it was judged on, so both
+# margins are 10 ps
+set eco_setup_margin 10
+set hold_margin 10
 set hold_buffer_percent 40
-
-global_route -start_incremental
 
 # The scan enable is held at 0 in func, and the resizer passes over a constant
 # net, so it is freed for the electrical repair (as at placement)
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin \
     -max_buffer_percent $hold_buffer_percent
 
 # Only new and resized cells move in legalization
@@ -125,25 +119,38 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
-# Wires of nets whose pins changed or moved are taken up
+set new_cells [expr {[llength [$block getInsts]] - [array size before_inst]}]
+puts "ECO: $new_cells new cells"
+
+# ------------------------------------------------------------------------------
+# Route again
+# ------------------------------------------------------------------------------
+
 set rerouted 0
 foreach net [$block getNets] {
-    if {[$net isSpecial]} { continue }
-    set name [$net getName]
-    if {[info exists before_net($name)] && $before_net($name) eq [net_state $net]} { continue }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+    odb::dbWire_destroy [$net getWire]
     incr rerouted
 }
-set new_cells [expr {[llength [$block getInsts]] - [array size before_inst]}]
-puts "ECO: $new_cells new cells, [expr {[llength [$block getInsts]] - [llength $held]}] moved or resized, $rerouted nets to route again"
 
-global_route -end_incremental
-
-# ------------------------------------------------------------------------------
-# Detailed route of the changed nets
-# ------------------------------------------------------------------------------
+# The global-route stage's pin access, layers and adjustments
+pin_access
+foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+utl::teeStringBegin
+global_route -congestion_report_file [file join $reports_dir eco_congestion.rpt] -allow_congestion -verbose
+set log [utl::teeStringEnd]
+if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log match horizontal vertical overflow]} {
+    puts stderr "Error: no overflow total in the global route report"
+    exit 1
+}
+puts "Global route overflow: $overflow"
+if {$overflow > 0} {
+    save_stage 12_eco_failed
+    puts stderr "Error: global route overflow $overflow"
+    exit 1
+}
 
 detailed_route \
     -output_drc [file join $reports_dir eco_drc.rpt] \
@@ -167,6 +174,7 @@ puts $channel $after_table
 puts $channel ""
 puts $channel [format "%-26s %8d" "new cells" $new_cells]
 puts $channel [format "%-26s %8d" "nets routed again" $rerouted]
+puts $channel [format "%-26s %8d" "global route overflow" $overflow]
 puts $channel [format "%-26s %8d" "router violations" $violations]
 puts $channel [format "%-26s %8d" "unrouted nets found" $unrouted]
 close $channel
