@@ -13,11 +13,11 @@ PYTHON_EXE    ?= python3
 
 # Every stage runs in a fresh session, logs under build/pnr/logs and records
 # its wall time beside the log.
-# $(1): stage script, $(2): log name
+# $(1): stage script, $(2): log name, $(3): environment settings, if any
 define route_run
 	mkdir -p $(ROUTE_LOGS)
 	start=$$(date +%s); \
-	openroad -no_init -threads $(ROUTE_THREADS) -exit $(ROUTE_SCRIPTS)/$(1).tcl \
+	$(3) openroad -no_init -threads $(ROUTE_THREADS) -exit $(ROUTE_SCRIPTS)/$(1).tcl \
 	    > $(ROUTE_LOGS)/$(2).log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/$(2).log; exit 1; }; \
 	echo "$(2) $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/$(2).time
 	grep -E '^(Saved|\[ERROR|Error)' $(ROUTE_LOGS)/$(2).log || true
@@ -33,7 +33,7 @@ endef
 cts:    $(ROUTE_DIR)/9_cts.odb
 groute: $(ROUTE_DIR)/10_groute.odb
 droute: $(ROUTE_DIR)/11_droute.odb
-eco:    $(ROUTE_DIR)/12_eco.odb
+eco:    $(ROUTE_DIR)/13_eco_route.odb
 finish: $(ROUTE_DIR)/final.odb
 gds:    $(ROUTE_DIR)/final.gds
 route:  gds clock_insertion
@@ -51,13 +51,16 @@ $(ROUTE_DIR)/11_droute.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/10_groute.o
 $(ROUTE_DIR)/12_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/11_droute.odb
 	$(call route_run,eco,12_eco)
 
-$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/12_eco.odb
-	$(call route_run,finish,13_finish)
+$(ROUTE_DIR)/13_eco_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/12_eco.odb
+	$(call route_run,droute,13_eco_route,DROUTE_FROM=12_eco DROUTE_TO=13_eco_route)
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/13_eco_route.odb
+	$(call route_run,finish,14_finish)
 
 $(ROUTE_DIR)/final.gds: $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR)/final.odb $(BUILD)/kit/kit.tcl
 	$(PYTHON_EXE) $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR) $(BUILD)/kit/kit.tcl \
-	    > $(ROUTE_LOGS)/14_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/14_gds.log; exit 1; }
-	tail -n 3 $(ROUTE_LOGS)/14_gds.log
+	    > $(ROUTE_LOGS)/15_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/15_gds.log; exit 1; }
+	tail -n 3 $(ROUTE_LOGS)/15_gds.log
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay, one session a corner

@@ -120,3 +120,15 @@ utilization:
 utilization_case:
 	$(call targets_case,utilization,UTILIZATION_CASE=tests/cases/utilization_no_banks.tcl \
 	    openroad -no_init -exit scripts/utilization.tcl,^utilization: FAIL .start)
+
+# ------------------------------------------------------------------------------
+# Layout pictures
+# ------------------------------------------------------------------------------
+
+# The README's pictures, written from the scan-stitched and the final database
+.PHONY: pictures
+pictures:
+	PICTURE_DB=$(BUILD)/pnr/8_scan_stitch.odb PICTURE_PNG=runs/layout_placed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/pictures.log 2>&1
+	PICTURE_DB=$(BUILD)/pnr/final.odb PICTURE_PNG=runs/layout_routed.png QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit scripts/layout_picture.tcl >> $(BUILD)/pictures.log 2>&1

@@ -5,15 +5,18 @@
 # The placement and global-route estimates come out up to 240 ps optimistic
 # against the kit's extraction on the packer's long slot-write nets (first full
 # pass). This stage extracts the routed database, repairs slew, setup and hold
-# on those parasitics, legalizes only the new and resized cells, and routes
-# the design again from its global route.
+# on those parasitics, legalizes only the new and resized cells, takes up every
+# wire and routes the design globally again. The detailed route follows in a
+# session of its own (droute.tcl), as after the global-route stage.
 #
 # Routing only the changed nets, with global_route -start_incremental and
-# -end_incremental around the repair and their wires taken up, failed on the
-# second full pass: the detailed router's first iteration on the routed
-# database counted two million violations and stopped on broken nets that
-# the repair had not touched. Every wire is therefore taken up, and the
-# design is routed again, as the global-route and detailed-route stages do.
+# -end_incremental around the repair, failed on the second full pass: the
+# detailed router's first iteration on the routed database counted two million
+# violations and stopped on broken nets that the repair had not touched. A
+# detailed route in this same session then ended with no router violation, but
+# sign-off's routing and DRC checks found thousands of spacing and enclosure
+# errors in it that a detailed route in a fresh session, as in the first full
+# pass, had not left.
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -152,44 +155,19 @@ if {$overflow > 0} {
     exit 1
 }
 
-detailed_route \
-    -output_drc [file join $reports_dir eco_drc.rpt] \
-    -drc_report_iter_step 5 \
-    -verbose 1
-
-set violations [drt::detailed_route_num_drvs]
-set unrouted [expr {![design_is_routed -verbose]}]
+write_guides [file join $pnr_dir eco_route.guide]
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
-extract_and_read 12_eco
-set after_table [slack_table "Routed, after repair"]
-
 set channel [open [file join $reports_dir eco.rpt] w]
 puts $channel $before_table
-puts $channel ""
-puts $channel $after_table
 puts $channel ""
 puts $channel [format "%-26s %8d" "new cells" $new_cells]
 puts $channel [format "%-26s %8d" "nets routed again" $rerouted]
 puts $channel [format "%-26s %8d" "global route overflow" $overflow]
-puts $channel [format "%-26s %8d" "router violations" $violations]
-puts $channel [format "%-26s %8d" "unrouted nets found" $unrouted]
 close $channel
 puts [exec cat [file join $reports_dir eco.rpt]]
-report_check_types -max_slew -max_capacitance -violators > [file join $reports_dir eco_after_electrical.rpt]
-
-# Open nets stop the flow. Router violations are reported and left to the
-# sign-off DRC, so that the run still reaches a GDS and a verdict.
-if {$unrouted} {
-    puts stderr "Error: the ECO route left unrouted nets"
-    save_stage 12_eco_failed
-    exit 1
-}
-if {$violations > 0} {
-    puts "Warning: the ECO route left $violations router violations, see [file join $reports_dir eco_drc.rpt]"
-}
 
 save_stage 12_eco
