@@ -729,36 +729,44 @@ scripts measure the rest.
 13 Verification status
 ======================
 
-Table 18 gives the runs made so far and their results. A full sign-off run
-has not been made on the routed database, so sign-off timing, power, IR
-drop, DRC and LVS have no figure yet.
+Table 18 gives the runs made so far and their results. The routed figures
+come from the second full pass, a clean clone built with ``make signoff`` and
+judged by a whole sign-off run (the record of the second full pass in runs/).
 
 .. table:: Table 18. Runs and results
 
    ============================================  ======================  ==================================================
    Run                                           Input                   Result
    ============================================  ======================  ==================================================
-   Sign-off bench check, eleven testbench runs   RTL                     All passed, 1.5 s of simulation
+   Sign-off bench check, eleven testbench runs   RTL                     All passed
    Workload run (``bench_batch_cycles``)         RTL                     2,325 cycles
    Sign-off coverage check                       RTL                     99.8% of lines and 99.4% of branches, against
                                                                          at least 90%
    Sign-off mutants check                        RTL                     28 of 30 and 19 of 20 control mutants caught,
                                                                          one proved equal, three survivors listed
-   Four-state simulation                         Synthesized netlist,    No control output unknown in 400 cycles after
-                                                 clock-tree database     reset, every unit gate clocked in reset
-   Scan shift simulation                         Clock-tree database     16 chains, 8,219 flip-flops, passed
-   Vt mix                                        Clock-tree database     No SLVT; RVT 77.0% and LVT 23.0% of 66,534
-                                                                         cells by count
-   Utilization                                   Floorplan and           54.09% at the start, 59.99% after the tree
-                                                 clock-tree databases
-   Clock insertion delay                         Clock-tree database     359 to 467 ps at SS (over 350), 210 to 285 ps
-                                                                         at FF
-   Placed timing, func at SS, ideal clocks       Placed database         +21.5 ps setup
-   Timing after the tree and repair              Clock-tree database     +14.0 ps setup at SS, +3.4 ps hold at FF
-   Global route                                  Clock-tree database     No overflow before or after repair
-   Detailed route, fill, GDS                     Global-route database   No router violation; -237.9 ps setup at SS and
-                                                                         -41.3 ps hold at FF with extracted parasitics
+   Equivalence, gate-level simulation            Final netlist           Passed
+   Four-state simulation                         Synthesized and final   No control output unknown in 400 cycles after
+                                                 netlists                reset, every unit gate clocked in reset
+   Scan shift simulation                         Final database          16 chains, passed
+   Placed timing, func at SS, ideal clocks       Placed database         +32.4 ps setup
+   Clock insertion delay                         Final database,         229 to 400 ps at SS (491 of 8,006 sinks over
+                                                 extracted               350), 144 to 286 ps at FF
+   Setup, both modes, SS, TT and FF              Final database,         +7.8 ps (func, SS) at worst
+                                                 extracted
+   Hold, both modes, SS, TT and FF               Final database,         -36.9 ps (func, FF), -53.9 ps (shift, FF)
+                                                 extracted
+   Slew                                          Final database          58 pins over 320 ps at SS (worst 467 ps); one
+                                                                         clock pin at 196.5 ps against 60 ps at TT
+   Power, sustained workload, TT                 Final database          42.74 mW, of which 19.62 mW in the macros
+   Static IR drop, TT                            Final database          1.57% on VDD, 2.50% on VSS
+   Routing rules, DRC, LVS                       Final database, GDS     Fail: corner-spacing and V1 enclosure errors
+                                                                         and 16 shapes missing from the GDS, all from
+                                                                         the routed repair stage's route
+   Idle over workload cell power                 Final database, TT      9.49% (2.194 over 23.109 mW)
+   Vt mix, utilization                           Final database          No SLVT; RVT 79.1%, LVT 20.9% by count; 61.79%
    ============================================  ======================  ==================================================
 
-The clock-tree and global-route figures use placement and global-route
-parasitics and come from the first full pass of the one-lane design.
+The routed repair stage that made the second pass's route routed in the same
+session as its repair; the stage now ends with its global route and the
+detailed route runs in a session of its own, which on the same pass's
+detailed-route database passed sign-off's routing check.

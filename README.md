@@ -9,65 +9,79 @@ writes the summaries and a chunk-offset table over a 256-bit AXI4 write
 master. The block is one flat level, `vanikoro_bin`, on ASAP7 with RVT and LVT
 cells only, at 900 MHz, with 12 SRAM macros.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/layout_routed.png)
 
-The picture is the placed and scan-stitched database (the routed one of the
-first full pass is `runs/layout_routed.png`): the four
-write-combining macros in the south centre as two facing pairs, the eight
-summary banks at the south-west and south-east corners, and the coverage lane
-in the north.
+The picture is the routed and filled final database of the second full pass
+(M1, M2 and M5 to M9 hidden): the four write-combining macros in the south
+centre as two facing pairs, the eight summary banks at the south-west and
+south-east corners, the coverage lane in the north, and the routes down the
+channels to the W register in the band under the macros. The placed database
+is `runs/layout_placed.png`.
 
 ## Targets and results
 
 The table gives each target of the specification against the figure
-measured, with the run behind it. Figures come from the RTL of commit 0b6a5bb
-(frozen) and the flow scripts of this commit. The first full pass ran detailed
-routing at 12 threads, where `make` pins 8.
+measured, with the run behind it. The RTL is that of commit 0b6a5bb (frozen).
+The routed figures come from the second full pass, a clean clone built with
+the flow of commit 7702891 and judged by `make signoff` (runs/full_pass_2.rst);
+later commits changed the routed repair stage, and their run is described in
+the status below.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per batch | 1,324 locked (two lanes); 2,348 restated for one lane | 2,325 | `signoff --only bench`, `+test=workload` |
-| Cells (LANES nearest 50,000) | LANES 1 to 3 | 53,476 logic cells (57,282 in all) with LANES = 1 | `make synth-report`; sizing in runs/lanes_sizing.rst |
+| Throughput, cycles per batch | 1,324 locked (two lanes); 2,348 restated for one lane | 2,325 | `signoff` bench, `+test=workload` |
+| Cells (LANES nearest 50,000) | LANES 1 to 3 | 53,476 logic cells (57,270 in all) with LANES = 1 | synthesis; sizing in runs/lanes_sizing.rst |
 | Starting utilization, aspect | 54%, 1.3:1 | 54.09%, 1.3026 (core 189.216 x 145.260 um) | floorplan stage, runs/pnr_place_3.rst |
-| Placed setup, func at SS (ideal clocks) | within 5% (-56 ps) | +21.5 ps | placed timing, runs/pnr_place_3.rst |
-| Setup and hold after the tree | met at SS and FF | +14.0 ps setup SS, +3.4 ps hold FF (placement parasitics) | runs/full_pass_1.rst |
-| Clock insertion delay | 350 ps | 467 ps at SS, 285 ps at FF (open) | `scripts/clock_insertion.tcl`, runs/full_pass_1.rst |
-| Global-route overflow | 0 | 0 after the first pass and after repair | runs/full_pass_1.rst |
-| Detailed-route violations | 0 | 0 | runs/full_pass_1.rst |
-| Routed setup and hold, extracted | met at SS and FF | -237.9 ps setup at SS; hold -41.3 ps (func, FF), -110.7 ps (shift, FF) (open) | `signoff --only timing`, runs/signoff_partial_1.rst |
-| Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff --only coverage` |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (one proved equal) | `signoff --only mutants` |
-| SLVT instances | none | none (synthesized and placed netlists) | `make vt_mix`, synthesis library guard |
-| Scan chains | 16, none across clocks | 16 (15 x 532-533 core flops, 235 APB flops), shift simulation passes | `make scan_shift_sim`, runs/pnr_stitch_1.rst |
-| No control output unknown after reset | none | none | `make four_state_sim` |
-| Idle over workload standard-cell power | 15% | not measured on a routed database yet | `make idle_power` |
-| Static IR drop | 3% per rail | not run yet | `signoff` ir |
-| Macro power in the power run | 19.6 mW | not run yet | `signoff` power |
+| Setup, func and shift, SS and FF, extracted | met | +7.8 ps (func, SS), the worst of both modes | `signoff` slack, runs/full_pass_2.rst |
+| Hold, func and shift, SS and FF, extracted | met | -36.9 ps (func, FF), -53.9 ps (shift, FF) (open) | `signoff` slack, runs/full_pass_2.rst |
+| Clock insertion delay | 350 ps | 229 to 400 ps at SS, 491 of 8,006 sinks over (open); 144 to 286 ps at FF | `scripts/clock_insertion.tcl` on the final database, runs/full_pass_2.rst |
+| Clock slew at register pins | 60 ps at TT | one pin at 196.5 ps (open) | `signoff` clocks, runs/full_pass_2.rst |
+| Electrical slew | 320 ps | 58 pins over at SS, worst 467 ps (open) | `signoff` electrical, runs/full_pass_2.rst |
+| Routing rules, DRC, LVS | no error beyond a stock block's | corner-spacing and V1 enclosure errors, 16 shapes missing from the GDS (open) | `signoff` routing, drc, lvs, runs/full_pass_2.rst |
+| Static IR drop | 3% per rail | 1.57% VDD, 2.50% VSS | `signoff` ir, runs/full_pass_2.rst |
+| Macro power in the power run | 19.6 mW | 19.62 mW (42.74 mW in all at TT) | `signoff` power, runs/full_pass_2.rst |
+| Idle over workload standard-cell power | 15% | 9.49% (2.194 mW idle, 23.109 mW workload, TT with sign-off's SPEF) | `make idle_power`, runs/full_pass_2.rst |
+| Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff` coverage |
+| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (one proved equal) | `signoff` mutants |
+| Equivalence, gate-level simulation | pass | pass | `signoff` equiv, gatesim, runs/full_pass_2.rst |
+| SLVT instances | none | none; RVT 79.1%, LVT 20.9% of 73,103 cells | `make vt_mix`, runs/full_pass_2.rst |
+| Scan chains | 16, none across clocks | 16 (15 x 532-533 core flops, 235 APB flops); shift simulation passes on the final netlist (8,219 flops) | `make scan_shift_sim`, runs/full_pass_2.rst |
+| No control output unknown after reset | none | none (synthesized and final netlists) | `make four_state_sim`, runs/full_pass_2.rst |
+| Utilization at the end | reported | 61.79% | `make utilization`, runs/full_pass_2.rst |
 
 
 ## Status
 
-The design is not signed off. Closed: the RTL at full size with LANES set by
-the sizing rule, the self-checking testbench with eleven runs, coverage and
+The design is not signed off: the whole `signoff run` of the second full
+pass ends SIGNOFF FAIL. Closed: the RTL at full size with LANES set by the
+sizing rule, the self-checking testbench with eleven runs, coverage and
 mutants in CI, the specification, interface and review documents, the
-constraints of both modes, synthesis, the floorplan, power grid, placement and
-scan stitching, and CI through the placed database (`signoff --early` passes
-its checks). The RTL is frozen at commit 0b6a5bb.
+constraints of both modes, synthesis, the floorplan, power grid, placement,
+scan stitching, the hand-built clock root, global and detailed routing, GDS,
+and these sign-off groups on the routed database: setup in every mode and
+corner, IR drop on both rails, power with the stated macro figures,
+equivalence, gate-level simulation, crossings, structure, grid, macros,
+placement, parasitics, corners and constraints. `make signoff` ran from a
+clean clone to a verdict (runs/full_pass_2.rst). The RTL is frozen at commit
+0b6a5bb.
 
-Open, each listed in `signoff/pending` where the sign-off command judges it:
+Open, each listed in `signoff/pending` with its figure:
 
 - The locked throughput limit (1,324 cycles) is the two-lane rate. The sizing
   rule chose one lane, for which the limit restates as 2,348.
-- The clock insertion delay is over 350 ps: the tree builder pads every branch
-  to the deepest one, which runs through a unit gate and a register-level gate.
-- The first full pass (runs/full_pass_1.rst) reached a routed database with
-  no router violation and a GDS. The sign-off groups run on it
-  (runs/signoff_partial_1.rst) pass placement, macros, grid, routing,
-  structure, crossings, parasitics, corners, constraints, exceptions and SDC,
-  and fail slack (-237.9 ps setup at SS, -110.7 ps hold in shift at FF), clock
-  slew (349 ps at 57 packer flops) and electrical slew, all in the stream
-  packer. A whole `signoff run` (gatesim, equivalence, power, IR drop, DRC,
-  LVS) has not been made, so `runs/signoff.csv` is not recorded yet.
+- Hold misses by up to 53.9 ps at FF, in the packer: the routed repair stage
+  repaired hold on the routed database and then routed the clock nets again,
+  which moved the arrivals it had repaired against.
+- The routed repair stage's detailed route, made in the repair session, broke
+  the routing rules and the DRC deck and lost 16 shapes in the GDS, so
+  routing, DRC and LVS fail. A detailed route of the same flow in a session of
+  its own passed the routing check (the pass's own detailed-route database).
+  Commit b820443 therefore ends the repair stage with its global route and
+  routes in a fresh session; its run was started from the pass's detailed-route
+  database and is not part of these figures.
+- Clock insertion reaches 400 ps at SS in the flush and the packer
+  (runs/cts_tree_2.rst gives the trials); one packer clock pin has a 196.5 ps
+  slew, and 58 pins break the 320 ps slew limit.
 - Three mutants survive. One changes no output (the merge gate's clear term is
   already covered by its busy term). One shows only as one core cycle of IDLE
   latency after a core reset, and one only as the W rate after a stall; the
@@ -88,13 +102,16 @@ The test command is `make test`, which `.ci/run` calls. It runs, in order:
 | early | `signoff run --early` on the stitched database |
 | floorplan | `scripts/check_floorplan.tcl`, and its failing case |
 
-`make signoff` rebuilds everything from a clean checkout to GDS, then runs the
-full `signoff run` and the project's own target scripts (`make targets`).
-Each stage has its own make target (`make synth`, `make floorplan` to
-`make scan_stitch`, `make place_timing`, `make cts`, `make groute`,
-`make droute`, `make finish`, `make gds`), saves a database under `build/`,
+`make signoff` rebuilds everything from a clean checkout to GDS, measures the
+clock insertion delay, then runs the full `signoff run` and the project's own
+target scripts (`make targets`); `SIGNOFF_ARGS=--record` records the run in
+`runs/signoff.csv`. Each stage has its own make target (`make synth`,
+`make floorplan` to `make scan_stitch`, `make place_timing`, `make cts`,
+`make groute`, `make droute`, `make eco`, `make finish`, `make gds`), saves a
+database under `build/`,
 and is redone only when the content of its inputs changes. OpenROAD runs are
-pinned to 8 threads.
+pinned to 8 threads. `make pictures` writes the two layout pictures in `runs/` from the
+stitched and the final database.
 
 The project needs these tools, as installed on the build machine:
 
