@@ -759,14 +759,12 @@ judged by a whole sign-off run (the record of the second full pass in runs/).
                                                                          clock pin at 196.5 ps against 60 ps at TT
    Power, sustained workload, TT                 Final database          42.74 mW, of which 19.62 mW in the macros
    Static IR drop, TT                            Final database          1.57% on VDD, 2.50% on VSS
-   Routing rules, DRC, LVS                       Final database, GDS     Fail: corner-spacing and V1 enclosure errors
-                                                                         and 16 shapes missing from the GDS, all from
-                                                                         the routed repair stage's route
+   Routing rules, DRC, LVS                       Final database, GDS     Passed
    Idle over workload cell power                 Final database, TT      9.49% (2.194 over 23.109 mW)
    Vt mix, utilization                           Final database          No SLVT; RVT 79.1%, LVT 20.9% by count; 61.79%
    ============================================  ======================  ==================================================
 
-The routed repair stage that made the second pass's route routed in the same
-session as its repair; the stage now ends with its global route and the
-detailed route runs in a session of its own, which on the same pass's
-detailed-route database passed sign-off's routing check.
+The routed repair stage first routed in the same session as its repair, and
+the database it wrote failed routing, DRC and LVS; it now ends with its global
+route, and the detailed route runs in a session of its own, which passed all
+three on the same route.

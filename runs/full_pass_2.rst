@@ -188,3 +188,91 @@ The idle power script read sign-off's TT parasitics of this run.
 So the routing and DRC errors of section 5 came with the routed repair stage's
 route, not with the flow's routing settings. Commit b820443 ends the repair
 stage with its global route and routes its database in a fresh session.
+
+8 The routed repair in two sessions
+-----------------------------------
+
+With commit b820443 the routed repair stage ends with its global route, and
+``droute.tcl`` routes its database in a session of its own
+(``DROUTE_FROM=12_eco DROUTE_TO=13_eco_route``). A second clone of the
+repository at that commit ran ``make signoff`` with ``--record``, starting from
+copies of this pass's databases up to the detailed route. The detailed-route
+database (11_droute) was marked up to date by hand: the commit changed
+``droute.tcl`` only to take the stage names from make, with the former names as
+defaults, and redoing that stage would have given the same route in 48
+minutes. Every later stage ran:
+
+==================  ======  =====================================================
+Stage               Time    Result
+==================  ======  =====================================================
+Routed repair       487 s   the same repair (13 slew buffers, 6 resized, 6,298
+                            hold buffers); global route without overflow
+Detailed route      2302 s  18,031, 2,533, 1,871, 76, 9, 6, 0 violations
+Finish, GDS         80 s    the same extracted timing as section 4
+==================  ======  =====================================================
+
+The router gave the same route as in the repair session, and the timing,
+clock insertion, power and IR figures equal those of sections 4 and 5. The
+whole sign-off run (11 minutes at 8 cores) now passes routing, DRC and LVS::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   antenna      the kit has no antenna rules
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  placement    4 of 4 items passed, 27 s
+    PASS  structure    7 of 7 items passed, 31 s
+    PASS  grid         7 of 7 items passed, 40 s
+    PASS  design       14 of 14 items passed, 63 s
+    PASS  bench        15 of 15 items passed, 111 s
+    PASS  macros       11 of 11 items passed, 125 s
+    PASS  crossings    6 of 6 items passed, 130 s
+    PASS  coverage     3 of 3 items passed, 131 s
+    PASS  lvs          7 of 7 items passed, 156 s
+    PASS  parasitics   3 of 3 items passed, 184 s
+    OPEN  electrical   7 of 13 items passed, 184 s
+    FAIL  slack        37 of 43 items passed, 184 s
+    PASS  corners      11 of 11 items passed, 185 s
+    PASS  equiv        6 of 6 items passed, 185 s
+    PASS  constrained  19 of 19 items passed, 402 s
+    OPEN  clocks       14 of 16 items passed, 402 s
+    PASS  exceptions   3 of 3 items passed, 402 s
+    PASS  sdc          21 of 21 items passed, 402 s
+    PASS  power        4 of 4 items passed, 472 s
+    PASS  routing      6 of 6 items passed, 477 s
+    PASS  ir           2 of 2 items passed, 583 s
+    PASS  gatesim      22 of 22 items passed, 606 s
+    PASS  drc          3 of 3 items passed, 643 s
+    PASS  mutants      2 of 2 items passed, 698 s
+    PASS  rtl          7 of 7 items passed, 752 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    OPEN  goals        0 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL vanikoro_bin (not signed off): 23 passed; failed: slack; open: cloc
+
+The routing check found 0 rule violations, 0 shorts and 0 opens of 74,442
+signal nets; the DRC deck ran 258 rules with no marker beyond a stock block's
+and no shape missing from the GDS; LVS traced all 74,444 nets and 717 ports.
+The slack group failed here only on the pending list's setup row, which no
+longer had a miss under it and is now removed. The run's figures are in
+runs/signoff.csv.
+
+The router's violation counts at each iteration and the wire length
+(500,740 um) were those of the repair session's route. That session had
+extracted its route before it saved the database, which the two-session stage
+no longer does, so the errors of section 5 came with the database the repair
+session wrote, not with the route; which step altered the shapes was not
+traced further.
+
+With the pending list of the commit that records this pass (the setup row
+removed, the hold, slew and clock-slew rows given this pass's figures),
+``signoff run --only slack,clocks,electrical,goals`` on the same database gave::
+
+    OPEN  electrical   7 of 13 items passed, 104 s
+    OPEN  slack        37 of 42 items passed, 104 s
+    OPEN  clocks       14 of 16 items passed, 302 s
+    OPEN  goals        0 of 1 items passed, 0 s
+    SIGNOFF PARTIAL vanikoro_bin (not signed off): 0 passed; open: slack, clocks, electrical, goals; not run: ...
+
+so every miss of the whole run is an open item of the pending list.

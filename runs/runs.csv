@@ -18,4 +18,5 @@ full_pass_1_route,"LANES=1, 57282 cells","detailed route, fill, GDS",-0.2379,-7.
 full_pass_2_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0147,0.000,0.0034,,,16457.3,full_pass_2.rst
 full_pass_2_groute,"LANES=1, 57282 cells","global route, repaired",-0.0467,-0.312,-0.0378,0,,16522.9,full_pass_2.rst
 full_pass_2_droute,"LANES=1, 57282 cells","detailed route, extracted",-0.0217,-0.060,-0.1334,,0 (router),,full_pass_2.rst
-full_pass_2_final,"LANES=1, 57282 cells","routed repair, fill, GDS, signoff",0.0078,0.000,-0.0539,0,21541 (signoff drc),16983.0,full_pass_2.rst
+full_pass_2_final,"LANES=1, 57282 cells","routed repair in one session, fill, GDS, signoff",0.0078,0.000,-0.0539,0,21541 (signoff drc),16983.0,full_pass_2.rst
+full_pass_2_two_sessions,"LANES=1, 57282 cells","routed repair in two sessions, fill, GDS, signoff",0.0078,0.000,-0.0539,0,0 (signoff drc),16983.0,full_pass_2.rst

@@ -22,10 +22,12 @@ is `runs/layout_placed.png`.
 
 The table gives each target of the specification against the figure
 measured, with the run behind it. The RTL is that of commit 0b6a5bb (frozen).
-The routed figures come from the second full pass, a clean clone built with
-the flow of commit 7702891 and judged by `make signoff` (runs/full_pass_2.rst);
-later commits changed the routed repair stage, and their run is described in
-the status below.
+The routed figures come from the second full pass (runs/full_pass_2.rst): a
+clean clone built with the flow of commit 7702891 and judged by
+`make signoff`, and a second clone at commit b820443, whose routed repair
+stage routes in a session of its own, which redid the stages from the routed
+repair on and was judged by a whole `signoff run --record` (runs/signoff.csv).
+The two gave the same timing, power and IR figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,7 +39,7 @@ the status below.
 | Clock insertion delay | 350 ps | 229 to 400 ps at SS, 491 of 8,006 sinks over (open); 144 to 286 ps at FF | `scripts/clock_insertion.tcl` on the final database, runs/full_pass_2.rst |
 | Clock slew at register pins | 60 ps at TT | one pin at 196.5 ps (open) | `signoff` clocks, runs/full_pass_2.rst |
 | Electrical slew | 320 ps | 58 pins over at SS, worst 467 ps (open) | `signoff` electrical, runs/full_pass_2.rst |
-| Routing rules, DRC, LVS | no error beyond a stock block's | corner-spacing and V1 enclosure errors, 16 shapes missing from the GDS (open) | `signoff` routing, drc, lvs, runs/full_pass_2.rst |
+| Routing rules, DRC, LVS | no error beyond a stock block's | pass: 0 rule violations, shorts and opens; no DRC marker beyond a stock block's; 74,444 nets traced | `signoff` routing, drc, lvs, runs/full_pass_2.rst section 8 |
 | Static IR drop | 3% per rail | 1.57% VDD, 2.50% VSS | `signoff` ir, runs/full_pass_2.rst |
 | Macro power in the power run | 19.6 mW | 19.62 mW (42.74 mW in all at TT) | `signoff` power, runs/full_pass_2.rst |
 | Idle over workload standard-cell power | 15% | 9.49% (2.194 mW idle, 23.109 mW workload, TT with sign-off's SPEF) | `make idle_power`, runs/full_pass_2.rst |
@@ -52,36 +54,36 @@ the status below.
 
 ## Status
 
-The design is not signed off: the whole `signoff run` of the second full
-pass ends SIGNOFF FAIL. Closed: the RTL at full size with LANES set by the
-sizing rule, the self-checking testbench with eleven runs, coverage and
-mutants in CI, the specification, interface and review documents, the
-constraints of both modes, synthesis, the floorplan, power grid, placement,
-scan stitching, the hand-built clock root, global and detailed routing, GDS,
-and these sign-off groups on the routed database: setup in every mode and
-corner, IR drop on both rails, power with the stated macro figures,
-equivalence, gate-level simulation, crossings, structure, grid, macros,
-placement, parasitics, corners and constraints. `make signoff` ran from a
-clean clone to a verdict (runs/full_pass_2.rst). The RTL is frozen at commit
-0b6a5bb.
+The design is not signed off. The whole `signoff run` on the final database
+ended SIGNOFF FAIL only because the pending list then still held a setup row
+with no miss under it; with this commit's pending list, slack, clocks,
+electrical and goals, run again on the same database, are each OPEN (open
+items only) and every other group passed, which is SIGNOFF OPEN, not a pass. Closed: the RTL
+at full size with LANES set by the sizing rule, the self-checking testbench
+with eleven runs, coverage and mutants in CI, the specification, interface and
+review documents, the constraints of both modes, synthesis, the floorplan,
+power grid, placement, scan stitching, the hand-built clock root, global and
+detailed routing, the routed repair, fill and GDS, and these sign-off groups on
+the routed database: setup in every mode and corner, routing, DRC, LVS, IR drop
+on both rails, power with the stated macro figures, equivalence, gate-level
+simulation, crossings, structure, grid, macros, placement, parasitics, corners,
+constraints, exceptions and SDC. `make signoff` ran from a clean clone to a
+verdict, and the five target scripts pass on the final database
+(runs/full_pass_2.rst). The RTL is frozen at commit 0b6a5bb.
 
 Open, each listed in `signoff/pending` with its figure:
 
+- Hold misses by up to 53.9 ps at FF (shift) and 36.9 ps (func), in the
+  packer. The routed repair stage repairs hold on the routed database and then
+  routes every net again, the clock nets too, which moves the arrivals it had
+  repaired against. Keeping the clock wires through that reroute, or a hold
+  repair after it, is the next work.
+- Clock insertion reaches 400 ps at SS in the flush and the packer, against
+  350 (runs/cts_tree_2.rst gives the trials); one packer clock pin has a
+  196.5 ps slew against 60 ps, and 58 pins break the 320 ps slew limit, among
+  them the scan enable at the register-level gate clones.
 - The locked throughput limit (1,324 cycles) is the two-lane rate. The sizing
   rule chose one lane, for which the limit restates as 2,348.
-- Hold misses by up to 53.9 ps at FF, in the packer: the routed repair stage
-  repaired hold on the routed database and then routed the clock nets again,
-  which moved the arrivals it had repaired against.
-- The routed repair stage's detailed route, made in the repair session, broke
-  the routing rules and the DRC deck and lost 16 shapes in the GDS, so
-  routing, DRC and LVS fail. A detailed route of the same flow in a session of
-  its own passed the routing check (the pass's own detailed-route database).
-  Commit b820443 therefore ends the repair stage with its global route and
-  routes in a fresh session; its run was started from the pass's detailed-route
-  database and is not part of these figures.
-- Clock insertion reaches 400 ps at SS in the flush and the packer
-  (runs/cts_tree_2.rst gives the trials); one packer clock pin has a 196.5 ps
-  slew, and 58 pins break the 320 ps slew limit.
 - Three mutants survive. One changes no output (the merge gate's clear term is
   already covered by its busy term). One shows only as one core cycle of IDLE
   latency after a core reset, and one only as the W rate after a stall; the
