@@ -217,7 +217,6 @@ whole sign-off run (11 minutes at 8 cores) now passes routing, DRC and LVS::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   antenna      the kit has no antenna rules
     PASS  size         2 of 2 items passed, 26 s
     PASS  placement    4 of 4 items passed, 27 s
@@ -251,7 +250,8 @@ whole sign-off run (11 minutes at 8 cores) now passes routing, DRC and LVS::
     N/A   record       14 figures were written to runs/signoff.csv, not compared
     SIGNOFF FAIL vanikoro_bin (not signed off): 23 passed; failed: slack; open: cloc
 
-The routing check found 0 rule violations, 0 shorts and 0 opens of 74,442
+(As in section 5, the lock check was not applicable in the clone.) The
+routing check found 0 rule violations, 0 shorts and 0 opens of 74,442
 signal nets; the DRC deck ran 258 rules with no marker beyond a stock block's
 and no shape missing from the GDS; LVS traced all 74,444 nets and 717 ports.
 The slack group failed here only on the pending list's setup row, which no
@@ -276,3 +276,7 @@ removed, the hold, slew and clock-slew rows given this pass's figures),
     SIGNOFF PARTIAL vanikoro_bin (not signed off): 0 passed; open: slack, clocks, electrical, goals; not run: ...
 
 so every miss of the whole run is an open item of the pending list.
+
+``make targets`` on this second clone's final database gave the same five
+passes and figures as section 6 (idle power 9.49%, 16 chains and 8,219 flops
+shifted, no SLVT, 61.79% at the end).

@@ -691,7 +691,7 @@ module vanikoro_bin_tb;
   endtask
 
   // ===========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ===========================================================================
 
   function automatic int send_batch(logic [255:0] prims[$]);
