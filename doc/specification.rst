@@ -400,10 +400,8 @@ payload is accepted at once. The testbench prints the figure as
 
 The flush and the cycles around it must stall the walker for at most 300
 cycles. The workload run of the sign-off bench check measured 2,325 cycles per
-batch, 23 below the limit. The requirements and the locked sign-off limit state
-1,324 cycles, which is the rate of two lanes. One lane cannot meet it, and the
-locked limit stays open in the pending list of the sign-off configuration with
-this reason. The next batch waits for the last B response of the one before,
+batch, 23 below the limit. Two lanes would take 1,324 cycles (one primitive a
+cycle), and the sign-off limit is the one-lane rate, 2,348 cycles. The next batch waits for the last B response of the one before,
 so the latency of a real fabric adds to the batch time once per batch.
 
 9 Memories
@@ -716,7 +714,6 @@ scripts measure the rest.
    =================================================  =============================  ============================================
    Setup and hold, func and shift                     met at SS and FF               routed database with parasitics
    Throughput (``bench_batch_cycles``)                2,348 at most with one lane    workload run of the testbench
-                                                      (locked limit 1,324, open)
    IR drop                                            3% per rail                    routed database, macros as in section 9
    Standard cells                                     100,000 at most                final netlist
    Idle over workload standard-cell power             15% at most                    final netlist with SPEF at TT

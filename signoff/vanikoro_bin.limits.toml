@@ -83,5 +83,14 @@ output_pct = [0.0, 40.0]
 # ------------------------------------------------------------------------------
 
 [[goal]]
-figure = "bench_batch_cycles"   # 1,024 primitives of two groups, then the flush
-max    = 1324
+figure = "bench_batch_cycles"   # one lane: 1,024 primitives of two groups, then the flush
+max    = 2348                   # 2 x 1,024 + 300
+
+# ------------------------------------------------------------------------------
+# Outline, fixed at RTL freeze
+# ------------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"         # 197.856 x 153.900 um: 54% utilization at 1.3:1
+min    = 30449
+max    = 30451

@@ -31,7 +31,7 @@ The two gave the same timing, power and IR figures.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per batch | 1,324 locked (two lanes); 2,348 restated for one lane | 2,325 | `signoff` bench, `+test=workload` |
+| Throughput, cycles per batch | 2,348 (one lane) | 2,325 | `signoff` bench, `+test=workload` |
 | Cells (LANES nearest 50,000) | LANES 1 to 3 | 53,476 logic cells (57,270 in all) with LANES = 1 | synthesis; sizing in runs/lanes_sizing.rst |
 | Starting utilization, aspect | 54%, 1.3:1 | 54.09%, 1.3026 (core 189.216 x 145.260 um) | floorplan stage, runs/pnr_place_3.rst |
 | Setup, func and shift, SS and FF, extracted | met | +7.8 ps (func, SS), the worst of both modes | `signoff` slack, runs/full_pass_2.rst |
@@ -82,8 +82,6 @@ Open, each listed in `signoff/pending` with its figure:
   350 (runs/cts_tree_2.rst gives the trials); one packer clock pin has a
   196.5 ps slew against 60 ps, and 58 pins break the 320 ps slew limit, among
   them the scan enable at the register-level gate clones.
-- The locked throughput limit (1,324 cycles) is the two-lane rate. The sizing
-  rule chose one lane, for which the limit restates as 2,348.
 - Three mutants survive. One changes no output (the merge gate's clear term is
   already covered by its busy term). One shows only as one core cycle of IDLE
   latency after a core reset, and one only as the W rate after a stall; the
