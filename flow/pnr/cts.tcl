@@ -398,6 +398,77 @@ dict for {name pins} $macro_clocks {
     incr hung
 }
 
+# ------------------------------------------------------------------------------
+# Registers off the branch nets
+# ------------------------------------------------------------------------------
+
+# The builder leaves a few registers on a branch net beside its leaf buffers,
+# where the branch's long wire gives them a slow edge (196 ps at TT on the
+# second full pass against 60 ps). Each goes to the nearest leaf buffer on
+# the same branch.
+proc is_register_clock {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"
+                  && ![string match ICG* [$master getName]]}]
+}
+
+set registers_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set registers {}
+    set leaf_buffers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        if {[is_register_clock $iterm]} {
+            lappend registers $iterm
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match clkbuf_leaf* [$inst getName]]} { continue }
+        lappend leaf_buffers $inst
+    }
+    if {![llength $registers] || ![llength $leaf_buffers]} { continue }
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest [lindex [lsort -integer -index 1 [lmap buffer $leaf_buffers {list $buffer [distance $buffer $x $y]}]] 0 0]
+        $iterm disconnect
+        $iterm connect [[$nearest findITerm Y] getNet]
+        incr registers_moved
+    }
+}
+puts "Registers moved from branch nets to leaf buffers: $registers_moved"
+
+# ------------------------------------------------------------------------------
+# Wide clock wires above the leaves
+# ------------------------------------------------------------------------------
+
+# Extraction made the flush and packer branches 25 to 46 ps slower than this
+# stage's M5 estimate: their branch nets run 220 to 280 um to seven or eight
+# leaf buffers, with 74 to 78 ps of wire delay and 250 ps slews at the far
+# end. Every clock net above the leaves, the hand-built root included, gets
+# twice the width and spacing on M5 and M6, which halves its resistance.
+# The leaf nets keep the default rule.
+set clock_ndr clock_wide
+create_ndr -name $clock_ndr \
+    -width   {M5:0.048 M6:0.064} \
+    -spacing {M5:0.048 M6:0.064}
+set wide_rule [$block findNonDefaultRule $clock_ndr]
+set wide_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} { continue }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ([is_register_clock $iterm] || [[[$iterm getInst] getMaster] isBlock])} {
+            set leaf 1
+            break
+        }
+    }
+    if {$leaf || [llength [$net getITerms]] < 2} { continue }
+    $net setNonDefaultRule $wide_rule
+    incr wide_nets
+}
+puts "Clock nets given the wide rule: $wide_nets"
+
 detailed_placement
 estimate_parasitics -placement
 
@@ -420,9 +491,39 @@ set hold_margin 5
 set hold_buffer_percent 40
 
 # The scan enable is held at 0 in func, and the resizer passes over a constant
-# net, so it is freed for the electrical repair (as at placement)
+# net, so it is freed for the electrical repair (as at placement). Its buffer
+# tree was built at placement, before the gate clones, which all hang on their
+# original gate's enable net and left its SE pins at up to 384 ps after
+# routing. The tree is taken down here and built again with the clones.
 unset_case_analysis [get_ports scan_en]
-repair_design
+set scan_en_buffers {}
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+        lappend scan_en_buffers [$inst getName]
+        lappend pending [[$inst findITerm Y] getNet]
+    }
+}
+puts "Scan enable buffers taken down: [llength $scan_en_buffers]"
+# remove_buffers with no name that it finds strips every buffer, so the count
+# is checked
+if {[llength $scan_en_buffers]} {
+    set count [llength [$block getInsts]]
+    remove_buffers {*}$scan_en_buffers
+    if {$count - [llength [$block getInsts]] != [llength $scan_en_buffers]} {
+        puts stderr "Error: remove_buffers took [expr {$count - [llength [$block getInsts]]}] cells for [llength $scan_en_buffers] scan enable buffers"
+        exit 1
+    }
+}
+
+# Routed slews came out over the limit on nets that met it at this stage, so
+# the repair keeps a margin below the limits
+set slew_margin 20
+set cap_margin  20
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin \

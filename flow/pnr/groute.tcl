@@ -86,7 +86,7 @@ report_worst_slack -min >> [file join $reports_dir groute_before_repair.rpt]
 # The scan enable is held at 0 in func, and the resizer passes over a constant
 # net, so it is freed for the electrical repair (as at placement)
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 detailed_placement
