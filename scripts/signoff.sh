@@ -8,8 +8,10 @@ cd "$(dirname "$0")/.."
 export TMPDIR=/tmp
 status=0
 
-# Build to GDS
+# Build to GDS, and the hand-off views that sign-off holds equal to the
+# committed ones
 make gds || exit 1
+make handoff || status=1
 
 # Clock insertion delay at SS and FF, a target that the sign-off run does not
 # measure; a miss is reported and the run goes on
