@@ -117,6 +117,15 @@ A burst counts from the cycle in which the writer takes it for AW, which can
 be before its AW handshake. All writes of a batch receive their B responses
 before the first AW of the next batch is issued.
 
+After a stall of ``axi_wready``, the write-combining buffer drains at the full
+W rate. From the first beat after the stall, one stream beat is sent in every
+``core_clk`` cycle while ``axi_awready`` and ``axi_wready`` are 1 and the
+buffer holds at least two whole lines not yet sent, also while new lines are
+written into it. This holds for packets of up to three masks. A packet of four
+or more masks can leave a macro pair with two half lines to write in successive
+cycles, and W then idles for one cycle. The rate also ends when a flush starts,
+because flush bursts win the AW arbitration.
+
 4 Done handshake
 ================
 
@@ -151,6 +160,14 @@ periods of the handshake that completes it. IDLE does not wait for the done
 handshake of a finished batch. Neither IDLE nor BATCHES is specified while
 ``core_rst_n`` is asserted or for three pclk periods after it falls, because
 the core reset clears several bits of the Gray-coded count in one edge.
+
+A core reset clears the idle state. With ENABLE at 0 the idle state is set
+again on the third rising edge of ``core_clk`` after ``core_rst_n`` rises, two
+edges for the reset synchronizer and one for the idle register. After a core
+reset of at least three pclk periods, every STATUS read whose setup phase
+begins at or after the second rising edge of ``apb_pclk`` that follows that
+``core_clk`` edge by 0.5 ns or more returns IDLE = 1, until ENABLE is written
+to 1. The 0.5 ns covers the first flip-flop of the synchronizer.
 
 6 Shared resources and ordering
 ===============================

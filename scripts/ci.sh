@@ -30,6 +30,10 @@ step() {
 step function signoff run $config --only lock,design,bench,mutants,coverage \
     --out build/signoff/ci_function -j 8
 
+# The one surviving mutant is proved to change no output of the merge unit
+step mutant_proof bash scripts/mutant_equiv.sh
+step mutant_proof_bad_input bash -c '! bash scripts/mutant_equiv.sh bad'
+
 # ------------------------------------------------------------------------------
 # Flow through placement and scan stitching
 # ------------------------------------------------------------------------------

@@ -19,7 +19,7 @@ fi
 
 # Machine tools without a package
 missing=0
-for tool in openroad sta signoff; do
+for tool in openroad sta signoff sby yosys-smtbmc yices-smt2; do
     if ! command -v "$tool" >/dev/null; then
         echo "missing tool: $tool" >&2
         missing=1

@@ -886,6 +886,41 @@ module vanikoro_bin_tb;
     core_reset_release();
     wait_done(1);
     check_batch_count();
+
+    // IDLE after a core reset, with the release stepped one core cycle at a
+    // time across a pclk period
+    disable_and_wait_idle();
+    for (int step = 0; step <= int'(APB_PERIOD / core_period) + 1; step++)
+      check_idle_after_core_reset(step);
+  endtask
+
+  // The idle state is set on the third core_clk edge after release. A STATUS
+  // read set up after the second pclk edge that follows it by 0.5 ns or more
+  // must see it, and so must every read after that while ENABLE is 0.
+  task automatic check_idle_after_core_reset(int delay_cycles);
+    realtime     idle_set;
+    logic [31:0] data;
+    bit          slave_error;
+    int          waits;
+
+    core_reset_assert();
+    repeat (5) @(posedge apb_pclk);
+    wait_cycles(delay_cycles);
+    core_reset_release();
+    repeat (3) @(posedge core_clk);
+    idle_set = $realtime;
+
+    do
+      @(posedge apb_pclk);
+    while ($realtime - idle_set < 0.5);
+    @(posedge apb_pclk);
+    #(APB_DRIVE);
+    for (int read = 0; read < 4; read++) begin
+      apb_access(0, STATUS, 32'h0, read == 0, data, slave_error, waits);
+      if (data[0] !== 1'b1)
+        error($sformatf("STATUS: IDLE reads %b in read %0d after core reset (release %0d cycles after a pclk edge)",
+                        data[0], read, delay_cycles));
+    end
   endtask
 
   task automatic test_apb_reset();
@@ -1019,7 +1054,55 @@ module vanikoro_bin_tb;
     axi.hold_w = 0;
     axi.b_long_percent = 0;
     wait_done(number + 1);
+
+    // W drain after a stall, packets of one to three masks
+    set_stalls(100, 100, 0, 0);
+    done_mode = DONE_ALWAYS;
+    number = send_group_row_batch(1024);
+    check_drain_after_stall(400);
+    wait_done(number + 1);
     check_batch_count();
+  endtask
+
+  function automatic int send_group_row_batch(int count);
+    logic [255:0] prims[$];
+    for (int i = 0; i < count; i++)
+      prims.push_back(generator.group_row_box(random.range(1, 3), i, i == count - 1));
+    return send_batch(prims);
+  endfunction
+
+  // Holds W until the buffer stops taking primitives, then requires a beat in
+  // every cycle from the first beat on. The window ends early once the
+  // end-of-batch primitive is taken, because the flush then competes for W.
+  task automatic check_drain_after_stall(int window);
+    int eob_before = eob_accepted;
+    int waiting;
+    int beats = 0;
+    int gaps  = 0;
+
+    axi.hold_w = 1;
+    do begin
+      waiting = prim_queue.size();
+      wait_cycles(200);
+    end while (prim_queue.size() != waiting);
+    if (eob_accepted != eob_before)
+      error("drain: the whole batch fit in the write-combining buffer, so the stall never filled it");
+
+    axi.hold_w = 0;
+    do
+      @(posedge core_clk);
+    while (!(axi_wvalid === 1'b1 && axi_wready));
+    for (int cycle = 1; cycle < window && eob_accepted == eob_before; cycle++) begin
+      @(posedge core_clk);
+      if (axi_wvalid === 1'b1 && axi_wready)
+        beats++;
+      else
+        gaps++;
+    end
+    if (gaps != 0)
+      error($sformatf("drain: %0d cycles without a W beat among the first %0d after a W stall",
+                      gaps, beats + gaps + 1));
+    $display("drain after a W stall: %0d W beats in %0d cycles", beats + 1, beats + gaps + 1);
   endtask
 
   task automatic test_shapes();
@@ -1256,7 +1339,7 @@ module vanikoro_bin_tb;
       error($sformatf("long stream: %0d primitives taken after 2,400 cycles of W stall, so the buffer never filled",
                       waiting - prim_queue.size()));
 
-    // The drain rate is printed but not judged, because no minimum rate is specified for it.
+    // Packets of eight masks can leave single idle cycles in the drain, so its rate is printed only.
     axi.hold_w = 0;
     beats = 0;
     for (int cycle = 0; cycle < 400; cycle++) begin

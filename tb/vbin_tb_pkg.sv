@@ -159,6 +159,19 @@ package vbin_tb_pkg;
                        index, last_in_batch);
     endfunction
 
+    // whole box over one to three groups of one group row
+    function logic [255:0] group_row_box(int groups, int index, bit last_in_batch);
+      int group_col = random.range(0, 8 - groups);
+      int group_row = random.range(0, 7);
+      int col_first = 8 * group_col + random.range(0, 7);
+      int col_last  = 8 * (group_col + groups - 1) + random.range(0, 7);
+      int row_first = 8 * group_row + random.range(0, 7);
+      int row_last  = random.range(row_first, 8 * group_row + 7);
+      if (col_last < col_first)
+        col_last = col_first;
+      return full_box(col_first, row_first, col_last, row_last, index, last_in_batch);
+    endfunction
+
     // box with no tile covered
     function logic [255:0] rejected(int index, bit last_in_batch);
       longint a[3] = '{0, 0, 0};

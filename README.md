@@ -44,7 +44,7 @@ The two gave the same timing, power and IR figures.
 | Macro power in the power run | 19.6 mW | 19.62 mW (42.74 mW in all at TT) | `signoff` power, runs/full_pass_2.rst |
 | Idle over workload standard-cell power | 15% | 9.49% (2.194 mW idle, 23.109 mW workload, TT with sign-off's SPEF) | `make idle_power`, runs/full_pass_2.rst |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff` coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | 28 of 30, 19 of 20 (one proved equal) | `signoff` mutants |
+| Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff` mutants, `scripts/mutant_equiv.sh` (runs/mutants_survivors.rst) |
 | Equivalence, gate-level simulation | pass | pass | `signoff` equiv, gatesim, runs/full_pass_2.rst |
 | SLVT instances | none | none; RVT 79.1%, LVT 20.9% of 73,103 cells | `make vt_mix`, runs/full_pass_2.rst |
 | Scan chains | 16, none across clocks | 16 (15 x 532-533 core flops, 235 APB flops); shift simulation passes on the final netlist (8,219 flops) | `make scan_shift_sim`, runs/full_pass_2.rst |
@@ -82,10 +82,11 @@ Open, each listed in `signoff/pending` with its figure:
   350 (runs/cts_tree_2.rst gives the trials); one packer clock pin has a
   196.5 ps slew against 60 ps, and 58 pins break the 320 ps slew limit, among
   them the scan enable at the register-level gate clones.
-- Three mutants survive. One changes no output (the merge gate's clear term is
-  already covered by its busy term). One shows only as one core cycle of IDLE
-  latency after a core reset, and one only as the W rate after a stall; the
-  specification states neither.
+- One mutant survives, the merge gate's clear term inverted.
+  `scripts/mutant_equiv.sh` proves by k-induction that it changes no output of
+  the merge unit (runs/mutants_survivors.rst). IDLE after a core reset and the
+  W rate after a stall are stated in the interface specification and checked
+  by the `core_reset` and `backpressure` runs.
 - The two reset synchronizers' flops have asynchronous inputs and stay out of
   the scan chains.
 
