@@ -23,7 +23,7 @@ define route_run
 	grep -E '^(Saved|\[ERROR|Error)' $(ROUTE_LOGS)/$(2).log || true
 endef
 
-.PHONY: cts groute droute eco finish gds route clock_insertion clock_insertion_cts \
+.PHONY: cts groute droute eco hold_eco finish gds route clock_insertion clock_insertion_cts \
         clock_insertion_case
 
 # ------------------------------------------------------------------------------
@@ -34,6 +34,7 @@ cts:    $(ROUTE_DIR)/9_cts.odb
 groute: $(ROUTE_DIR)/10_groute.odb
 droute: $(ROUTE_DIR)/11_droute.odb
 eco:    $(ROUTE_DIR)/13_eco_route.odb
+hold_eco: $(ROUTE_DIR)/15_hold_route.odb
 finish: $(ROUTE_DIR)/final.odb
 gds:    $(ROUTE_DIR)/final.gds
 route:  gds clock_insertion
@@ -49,18 +50,36 @@ $(ROUTE_DIR)/11_droute.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/10_groute.o
 	$(call route_run,droute,11_droute)
 
 $(ROUTE_DIR)/12_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/11_droute.odb
-	$(call route_run,eco,12_eco)
+	$(call route_run,eco,12_eco,ECO_FROM=11_droute ECO_TO=12_eco ECO_REPAIR=full)
 
 $(ROUTE_DIR)/13_eco_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/12_eco.odb
 	$(call route_run,droute,13_eco_route,DROUTE_FROM=12_eco DROUTE_TO=13_eco_route)
 
-$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/13_eco_route.odb
-	$(call route_run,finish,14_finish)
+# Hold on the extraction of the last route, repaired only where it misses
+$(ROUTE_DIR)/14_hold_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/13_eco_route.odb
+	$(call route_run,eco,14_hold_eco,ECO_FROM=13_eco_route ECO_TO=14_hold_eco ECO_REPAIR=hold)
+
+# With no hold miss the database is routed already, and the router is not run
+# on it: read back, its own wires break on thousands of nets (runs/full_pass_3.rst)
+$(ROUTE_DIR)/15_hold_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/14_hold_eco.odb
+	mkdir -p $(ROUTE_LOGS)
+	if grep -Eq '^nets with new pins +0$$' $(ROUTE_DIR)/reports/14_hold_eco.rpt; then \
+	    cp $(ROUTE_DIR)/14_hold_eco.odb $@; \
+	    echo "15_hold_route: no hold repair, nothing to route" | tee $(ROUTE_LOGS)/15_hold_route.log; \
+	else \
+	    DROUTE_FROM=14_hold_eco DROUTE_TO=15_hold_route \
+	        openroad -no_init -threads $(ROUTE_THREADS) -exit $(ROUTE_SCRIPTS)/droute.tcl \
+	        > $(ROUTE_LOGS)/15_hold_route.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/15_hold_route.log; exit 1; }; \
+	fi
+	grep -E '^(Saved|\[ERROR|Error|15_hold_route)' $(ROUTE_LOGS)/15_hold_route.log || true
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/15_hold_route.odb
+	$(call route_run,finish,16_finish)
 
 $(ROUTE_DIR)/final.gds: $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR)/final.odb $(BUILD)/kit/kit.tcl
 	$(PYTHON_EXE) $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR) $(BUILD)/kit/kit.tcl \
-	    > $(ROUTE_LOGS)/15_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/15_gds.log; exit 1; }
-	tail -n 3 $(ROUTE_LOGS)/15_gds.log
+	    > $(ROUTE_LOGS)/17_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/17_gds.log; exit 1; }
+	tail -n 3 $(ROUTE_LOGS)/17_gds.log
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay, one session a corner

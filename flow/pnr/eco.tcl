@@ -2,25 +2,35 @@
 # eco.tcl: repair on extracted parasitics of the routed database
 # ==============================================================================
 
-# The placement and global-route estimates come out up to 240 ps optimistic
-# against the kit's extraction on the packer's long slot-write nets (first full
-# pass). This stage extracts the routed database, repairs slew, setup and hold
-# on those parasitics, legalizes only the new and resized cells, takes up every
-# wire and routes the design globally again. The detailed route follows in a
-# session of its own (droute.tcl), as after the global-route stage.
+# The placement and global-route estimates come out optimistic against the
+# kit's extraction on the long nets, and the hold repair of the tree stage
+# balances against estimated clock wires. This stage extracts a routed
+# database and repairs on those parasitics. The changed nets get new global
+# routes; every other net keeps its own, so that the detailed route, which
+# runs in a session of its own (droute.tcl), follows the same guides as
+# before.
 #
-# Routing only the changed nets, with global_route -start_incremental and
-# -end_incremental around the repair, failed on the second full pass: the
-# detailed router's first iteration on the routed database counted two million
-# violations and stopped on broken nets that the repair had not touched. A
-# detailed route in this same session then ended with no router violation, but
-# sign-off's routing and DRC checks found thousands of spacing and enclosure
-# errors in it that a detailed route in a fresh session, as in the first full
-# pass, had not left.
+# ECO_REPAIR=full (after the first detailed route) repairs slew, setup and
+# hold; ECO_REPAIR=hold (after the last one) repairs hold only where an
+# endpoint misses, and leaves the database unchanged otherwise.
+#
+# Every wire is taken up once anything has changed. Read back from a saved
+# database, the detailed router's own wires break: with only the changed nets
+# taken up, its first iteration ended with 2.2 million violations and
+# checkConnectivity breaks on 9,069 nets that the repair had not touched, and
+# with only the clock nets' wires kept it still counted 37,312 violations a
+# third of the way through (runs/full_pass_3.rst).
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 11_droute
+set from_stage [env_or ECO_FROM   11_droute]
+set to_stage   [env_or ECO_TO     12_eco]
+set repair     [env_or ECO_REPAIR full]
+if {$repair ni {full hold}} {
+    puts stderr "Error: ECO_REPAIR is $repair, not full or hold"
+    exit 1
+}
+load_stage $from_stage
 
 set block [ord::get_db_block]
 
@@ -42,8 +52,7 @@ read_sdc $sdc_func
 # Scan chain links are hold paths in shift. The func constraints take the SI
 # pins out of timing; here they are timed for hold only, with the func clocks,
 # which reach every flop through the same tree as in shift, so the one repair
-# mends the hold of both modes. After the tree the links missed hold by up to
-# 164 ps at FF, where one end hangs below a register-level gate.
+# mends the hold of both modes.
 set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
 unset_path_exceptions -to $si_pins
 set_false_path -setup -to $si_pins
@@ -51,14 +60,12 @@ source [file join $kit_platform setRC.tcl]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $kit_dont_use
 
-proc extract_and_read {name} {
-    set spef [file join $::pnr_dir $name.spef]
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file [file join $::kit_platform rcx_patterns.rules]
-    write_spef $spef
-    foreach corner {slow fast} {
-        read_spef -corner $corner $spef
-    }
+set spef [file join $pnr_dir $from_stage.spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $kit_platform rcx_patterns.rules]
+write_spef $spef
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef
 }
 
 proc slack_table {title} {
@@ -71,10 +78,10 @@ proc slack_table {title} {
     return [join $lines \n]
 }
 
-extract_and_read 11_droute
-set before_table [slack_table "Routed, before repair"]
+set before_table [slack_table "Routed ($from_stage), before repair"]
 puts $before_table
-report_check_types -max_slew -max_capacitance -violators > [file join $reports_dir eco_before_electrical.rpt]
+report_checks -path_delay min -group_path_count 20 -format end > [file join $reports_dir ${to_stage}_before_hold.rpt]
+report_check_types -max_slew -max_capacitance -violators > [file join $reports_dir ${to_stage}_before_electrical.rpt]
 
 # ------------------------------------------------------------------------------
 # State before the edits
@@ -84,28 +91,49 @@ proc instance_state {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+proc net_state {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[instance_state [$iterm getInst]]]
+    }
+    foreach bterm [$net getBTerms] { lappend pins [list PIN [$bterm getName]] }
+    return [lsort $pins]
+}
+
 foreach inst [$block getInsts] {
     set before_inst([$inst getName]) [instance_state $inst]
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set before_net([$net getName]) [net_state $net]
 }
 
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 
-# The routes after the repair differ from those it was judged on, so both
-# margins are 10 ps
+# The new cells' wires are estimated here and routed next, so the margins
+# cover them
 set eco_setup_margin 10
-set hold_margin 10
+set hold_margin      10
 set hold_buffer_percent 40
+set worst_hold [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
 
-# The scan enable is held at 0 in func, and the resizer passes over a constant
-# net, so it is freed for the electrical repair (as at placement)
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin \
-    -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+
+if {$repair eq "full"} {
+    # The scan enable is held at 0 in func, and the resizer passes over a
+    # constant net, so it is freed for the electrical repair (as at placement)
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin \
+        -max_buffer_percent $hold_buffer_percent
+} elseif {$worst_hold < 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+        -max_buffer_percent $hold_buffer_percent
+}
 
 # Only new and resized cells move in legalization
 set held {}
@@ -122,52 +150,53 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement -verbose
 global_connect
 
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+
+set changed_cells 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before_inst($name)] || $before_inst($name) ne [instance_state $inst]} { incr changed_cells }
+}
 set new_cells [expr {[llength [$block getInsts]] - [array size before_inst]}]
-puts "ECO: $new_cells new cells"
 
-# ------------------------------------------------------------------------------
-# Route again
-# ------------------------------------------------------------------------------
-
-set rerouted 0
+# Nets whose pins changed or moved
+set rerouted {}
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+    if {[$net isSpecial]} { continue }
+    set name [$net getName]
+    if {[info exists before_net($name)] && $before_net($name) eq [net_state $net]} { continue }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend rerouted $name
+}
+puts "ECO: $new_cells new cells, $changed_cells new, resized or moved, [llength $rerouted] nets with new pins"
+
+global_route -end_incremental -verbose
+
+if {[llength $rerouted]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+        odb::dbWire_destroy [$net getWire]
+    }
 }
 
-# The global-route stage's pin access, layers and adjustments
-pin_access
-foreach {layer adjustment} {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25} {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-utl::teeStringBegin
-global_route -congestion_report_file [file join $reports_dir eco_congestion.rpt] -allow_congestion -verbose
-set log [utl::teeStringEnd]
-if {![regexp {\nTotal\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log match horizontal vertical overflow]} {
-    puts stderr "Error: no overflow total in the global route report"
-    exit 1
-}
-puts "Global route overflow: $overflow"
-if {$overflow > 0} {
-    save_stage 12_eco_failed
-    puts stderr "Error: global route overflow $overflow"
-    exit 1
-}
-
-write_guides [file join $pnr_dir eco_route.guide]
+set channel [open [file join $reports_dir ${to_stage}_nets.txt] w]
+puts $channel [join $rerouted \n]
+close $channel
 
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
 
-set channel [open [file join $reports_dir eco.rpt] w]
+set channel [open [file join $reports_dir $to_stage.rpt] w]
 puts $channel $before_table
 puts $channel ""
-puts $channel [format "%-26s %8d" "new cells" $new_cells]
-puts $channel [format "%-26s %8d" "nets routed again" $rerouted]
-puts $channel [format "%-26s %8d" "global route overflow" $overflow]
+puts $channel [format "%-32s %8s" "repair" $repair]
+puts $channel [format "%-32s %8d" "new cells" $new_cells]
+puts $channel [format "%-32s %8d" "new, resized or moved cells" $changed_cells]
+puts $channel [format "%-32s %8d" "nets with new pins" [llength $rerouted]]
 close $channel
-puts [exec cat [file join $reports_dir eco.rpt]]
+puts [exec cat [file join $reports_dir $to_stage.rpt]]
 
-save_stage 12_eco
+save_stage $to_stage
