@@ -564,13 +564,27 @@ hung afterwards on a leaf buffer of its own, driven from the net that feeds
 the leaf of the nearest register of the same gated clock. The trials behind
 these choices are in the clock-tree record of the one-lane design (runs/).
 
+After the tree is built, a register that the builder left on a branch net is
+moved to the nearest leaf buffer of that branch, and every clock net above the
+leaves is given twice the minimum width and spacing on M5 and M6. The kit's
+extraction gives those nets the same resistance as minimum-width wires, so
+the rule gains only the coupling of the wider spacing. On the third full pass
+extraction read the flush branch 47 ps and the packer branch 9 ps slower than
+the tree stage. The flush's widest branch net routes 279 um, where the stage's
+estimate holds about 165 um of wire. The record of the third full pass (runs/)
+gives the figures.
+
 10.4 Scan
 ---------
 
 Every flip-flop except the four of the reset synchronizers is replaced by its
 SDFH scan version before placement, and the chains are stitched by location
 after placement. There are 16 chains, 15 in the core domain and one in the APB
-domain, so no chain crosses clocks and none needs a lockup latch. No chain ends
+domain, so no chain crosses clocks and none needs a lockup latch. Within the
+core domain a chain can link registers on branches of different delay. Each
+link is timed for hold in the repairs after the tree, after global routing and
+after each detailed route, and the scan shift simulation shifts every chain on
+the final netlist. The chains are not ordered by clock branch. No chain ends
 on the first stage of a synchronizer. Table 13 gives the chains of the
 one-lane placed database.
 
@@ -727,8 +741,8 @@ scripts measure the rest.
 ======================
 
 Table 18 gives the runs made so far and their results. The routed figures
-come from the second full pass, a clean clone built with ``make signoff`` and
-judged by a whole sign-off run (the record of the second full pass in runs/).
+come from the third full pass, a clean clone built with ``make signoff`` and
+judged by a whole sign-off run (the record of the third full pass in runs/).
 
 .. table:: Table 18. Runs and results
 
@@ -739,29 +753,30 @@ judged by a whole sign-off run (the record of the second full pass in runs/).
    Workload run (``bench_batch_cycles``)         RTL                     2,325 cycles
    Sign-off coverage check                       RTL                     99.8% of lines and 99.4% of branches, against
                                                                          at least 90%
-   Sign-off mutants check                        RTL                     28 of 30 and 19 of 20 control mutants caught,
-                                                                         one proved equal, three survivors listed
+   Sign-off mutants check                        RTL                     29 of 30 and 20 of 20 control mutants caught;
+                                                                         the survivor proved equivalent
    Equivalence, gate-level simulation            Final netlist           Passed
    Four-state simulation                         Synthesized and final   No control output unknown in 400 cycles after
                                                  netlists                reset, every unit gate clocked in reset
    Scan shift simulation                         Final database          16 chains, passed
    Placed timing, func at SS, ideal clocks       Placed database         +32.4 ps setup
-   Clock insertion delay                         Final database,         229 to 400 ps at SS (491 of 8,006 sinks over
+   Clock insertion delay                         Final database,         229 to 397 ps at SS (470 of 8,006 sinks over
                                                  extracted               350), 144 to 286 ps at FF
-   Setup, both modes, SS, TT and FF              Final database,         +7.8 ps (func, SS) at worst
+   Setup, both modes, SS, TT and FF              Final database,         +27.7 ps (func, SS) at worst
                                                  extracted
-   Hold, both modes, SS, TT and FF               Final database,         -36.9 ps (func, FF), -53.9 ps (shift, FF)
+   Hold, func, SS, TT and FF                     Final database,         +5.4 ps (FF) at worst
                                                  extracted
-   Slew                                          Final database          58 pins over 320 ps at SS (worst 467 ps); one
-                                                                         clock pin at 196.5 ps against 60 ps at TT
-   Power, sustained workload, TT                 Final database          42.74 mW, of which 19.62 mW in the macros
-   Static IR drop, TT                            Final database          1.57% on VDD, 2.50% on VSS
+   Hold, shift, SS, TT and FF                    Final database,         -21.8 ps (FF), from the scan inputs to the chain
+                                                 extracted               heads only
+   Slew, capacitance, clock slew                 Final database          Passed (clock slew 38.4 ps at TT at worst)
+   Power, sustained workload, TT                 Final database          42.70 mW, of which 19.63 mW in the macros
+   Static IR drop, TT                            Final database          1.60% on VDD, 2.58% on VSS
    Routing rules, DRC, LVS                       Final database, GDS     Passed
-   Idle over workload cell power                 Final database, TT      9.49% (2.194 over 23.109 mW)
-   Vt mix, utilization                           Final database          No SLVT; RVT 79.1%, LVT 20.9% by count; 61.79%
+   Idle over workload cell power                 Final database, TT      9.51% (2.194 over 23.067 mW)
+   Vt mix, utilization                           Final database          No SLVT; RVT 78.9%, LVT 21.1% by count; 61.93%
    ============================================  ======================  ==================================================
 
-The routed repair stage first routed in the same session as its repair, and
-the database it wrote failed routing, DRC and LVS; it now ends with its global
-route, and the detailed route runs in a session of its own, which passed all
-three on the same route.
+After each detailed route, the routed repair stages take up every wire and
+route again on the same global routes, because the detailed router breaks
+its own wires when it reads them back from a saved database. The hold repair
+after the last route inserted 103 buffers on the third pass.

@@ -1,22 +1,28 @@
-run,design,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count,area_um2,record
-synth_lanes1,"LANES=1, 57063 cells",synthesis,0.3410,0.000,,,,6961.7,lanes_sizing.rst
-synth_lanes2,"LANES=2, 91553 cells",synthesis,0.3399,0.000,,,,10850.7,lanes_sizing.rst
-synth_lanes3,"LANES=3, 128116 cells",synthesis,0.3468,0.000,,,,14911.9,lanes_sizing.rst
-place_1,"LANES=2, 91519 cells",7 failed (PPL-0104),,,,,,,pnr_place_1.rst
-place_2,"LANES=2, 91519 cells",9 placed timing,0.0812,0.000,-0.0106,,,11177.6,pnr_place_1.rst
-place_3,"LANES=2, 91519 cells",7 stopped in repair_timing,-0.740,-1492.9,,,,,pnr_place_2.rst
-place_4,"LANES=2, 91519 cells",9 placed timing,0.0528,0.000,-0.0106,gpl 0.0988,,11286.7,pnr_place_2.rst
-stitch_2,"LANES=2, 91519 cells",9 placed timing,0.0528,0.000,-0.0106,gpl 0.0988,,11289.9,pnr_stitch_1.rst
-place_plain,"LANES=2, 91519 cells",7 placed,0.0025,0.000,,gpl 0.0991,,11555.2,pnr_place_3.rst
-place_5,"LANES=1, 57282 cells",9 placed timing,0.0215,0.000,-0.0101,gpl 0.0993,,7694.8,pnr_place_3.rst
-route_1,"LANES=2, 95255 instances",global route repair (stopped),-0.126,-10.947,-0.001,0,,,route_1.rst
-route_2,"LANES=2, 95255 instances",clock tree,-0.178,-14.831,0.002,,,,route_2.rst
-route_3,"LANES=2, 95255 instances","detailed route, fill, GDS",-0.2218,-8.298,-0.1671,0,0 (router),12623.0,route_3.rst
-full_pass_1_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0140,0.000,0.0034,,,16489.2,full_pass_1.rst
-full_pass_1_groute,"LANES=1, 57282 cells","global route, repaired",0.0008,,-0.0062,0,,,full_pass_1.rst
-full_pass_1_route,"LANES=1, 57282 cells","detailed route, fill, GDS",-0.2379,-7.087,-0.0413,0,0 (router),16581.2,full_pass_1.rst
-full_pass_2_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0147,0.000,0.0034,,,16457.3,full_pass_2.rst
-full_pass_2_groute,"LANES=1, 57282 cells","global route, repaired",-0.0467,-0.312,-0.0378,0,,16522.9,full_pass_2.rst
-full_pass_2_droute,"LANES=1, 57282 cells","detailed route, extracted",-0.0217,-0.060,-0.1334,,0 (router),,full_pass_2.rst
-full_pass_2_final,"LANES=1, 57282 cells","routed repair in one session, fill, GDS, signoff",0.0078,0.000,-0.0539,0,21541 (signoff drc),16983.0,full_pass_2.rst
-full_pass_2_two_sessions,"LANES=1, 57282 cells","routed repair in two sessions, fill, GDS, signoff",0.0078,0.000,-0.0539,0,0 (signoff drc),16983.0,full_pass_2.rst
+run,design,stage_reached,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc_count,area_um2,record,hold_buffers,final_cells
+synth_lanes1,"LANES=1, 57063 cells",synthesis,0.3410,0.000,,,,6961.7,lanes_sizing.rst,,
+synth_lanes2,"LANES=2, 91553 cells",synthesis,0.3399,0.000,,,,10850.7,lanes_sizing.rst,,
+synth_lanes3,"LANES=3, 128116 cells",synthesis,0.3468,0.000,,,,14911.9,lanes_sizing.rst,,
+place_1,"LANES=2, 91519 cells",7 failed (PPL-0104),,,,,,,pnr_place_1.rst,,
+place_2,"LANES=2, 91519 cells",9 placed timing,0.0812,0.000,-0.0106,,,11177.6,pnr_place_1.rst,,
+place_3,"LANES=2, 91519 cells",7 stopped in repair_timing,-0.740,-1492.9,,,,,pnr_place_2.rst,,
+place_4,"LANES=2, 91519 cells",9 placed timing,0.0528,0.000,-0.0106,gpl 0.0988,,11286.7,pnr_place_2.rst,,
+stitch_2,"LANES=2, 91519 cells",9 placed timing,0.0528,0.000,-0.0106,gpl 0.0988,,11289.9,pnr_stitch_1.rst,,
+place_plain,"LANES=2, 91519 cells",7 placed,0.0025,0.000,,gpl 0.0991,,11555.2,pnr_place_3.rst,,
+place_5,"LANES=1, 57282 cells",9 placed timing,0.0215,0.000,-0.0101,gpl 0.0993,,7694.8,pnr_place_3.rst,,
+route_1,"LANES=2, 95255 instances",global route repair (stopped),-0.126,-10.947,-0.001,0,,,route_1.rst,,
+route_2,"LANES=2, 95255 instances",clock tree,-0.178,-14.831,0.002,,,,route_2.rst,,
+route_3,"LANES=2, 95255 instances","detailed route, fill, GDS",-0.2218,-8.298,-0.1671,0,0 (router),12623.0,route_3.rst,,
+full_pass_1_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0140,0.000,0.0034,,,16489.2,full_pass_1.rst,,
+full_pass_1_groute,"LANES=1, 57282 cells","global route, repaired",0.0008,,-0.0062,0,,,full_pass_1.rst,,
+full_pass_1_route,"LANES=1, 57282 cells","detailed route, fill, GDS",-0.2379,-7.087,-0.0413,0,0 (router),16581.2,full_pass_1.rst,,
+full_pass_2_cts,"LANES=1, 57282 cells","clock tree, repaired",0.0147,0.000,0.0034,,,16457.3,full_pass_2.rst,7644,
+full_pass_2_groute,"LANES=1, 57282 cells","global route, repaired",-0.0467,-0.312,-0.0378,0,,16522.9,full_pass_2.rst,,
+full_pass_2_droute,"LANES=1, 57282 cells","detailed route, extracted",-0.0217,-0.060,-0.1334,,0 (router),,full_pass_2.rst,,
+full_pass_2_final,"LANES=1, 57282 cells","routed repair in one session, fill, GDS, signoff",0.0078,0.000,-0.0539,0,21541 (signoff drc),16983.0,full_pass_2.rst,,
+full_pass_2_two_sessions,"LANES=1, 57282 cells","routed repair in two sessions, fill, GDS, signoff",0.0078,0.000,-0.0539,0,0 (signoff drc),16983.0,full_pass_2.rst,"7644 at the tree, 6298 in the routed repair (global-route repair not counted)",73103
+full_pass_3_cts,"LANES=1, 57270 cells","clock tree, repaired",0.0078,0.000,0.0037,,,16447.5,full_pass_3.rst,6201,
+full_pass_3_groute,"LANES=1, 57270 cells","global route, repaired",0.0106,0.000,-0.0092,0,,16614.8,full_pass_3.rst,1900,
+full_pass_3_droute,"LANES=1, 57270 cells","detailed route, extracted",0.0261,0.000,-0.1273,,0 (router),,full_pass_3.rst,,
+full_pass_3_eco,"LANES=1, 57270 cells","routed repair and detailed route on kept guides, extracted",0.0361,0.000,-0.0059,,0 (router),,full_pass_3.rst,5411,
+full_pass_3_final,"LANES=1, 57270 cells","hold repair, detailed route, fill, GDS, signoff",0.0277,0.000,-0.0218,0,0 (signoff drc),17022.2,full_pass_3.rst,103,72574
+tree_attempt_3,"LANES=1, 57270 cells","clock tree without the builder root buffers, long branches split; detailed route, extracted",-0.0001,-0.000,0.0035,0,0 (router),16595.0,full_pass_3.rst,8133,
