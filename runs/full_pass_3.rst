@@ -299,3 +299,42 @@ databases and configuration as section 4 (13 minutes)::
 Under the release bars an open item fails, so the release is not signed
 off. The record check compared the run's figures with runs/signoff.csv of
 section 4 and found all 16 within 2%.
+
+8 Hold repair with the constraints read after the parasitics
+------------------------------------------------------------
+
+After the release, the routed repair stage (``flow/pnr/eco.tcl``) reads the
+constraints after the extracted parasitics, so that the port delays count
+from the register that sign-off picks. The stage, with that order, ran as a
+scripted hold repair on the release's final routed database (15_hold_route)
+in a scratch folder, followed by a detailed route in a session of its own
+and the finish stage; ``make`` did not run it. With the same extraction as
+before, it now read -21.0 ps of hold at FF, as sign-off does, and inserted 63
+hold buffers (54 endpoints under the margin, 124 nets with new pins). The
+detailed route took 3,470 s to 0 violations. The finish stage reported::
+
+    corner    setup WNS    setup TNS   hold WNS     hold TNS
+    slow         0.0320        0.000     0.0365        0.000
+    fast         0.2802        0.000     0.0041        0.000
+    instance area (um2)             17026.8
+
+``signoff run --only slack,clocks,electrical,parasitics`` on that database::
+
+    PASS  electrical   13 of 13 items passed, 123 s
+    PASS  parasitics   3 of 3 items passed, 123 s
+    OPEN  slack        41 of 42 items passed, 123 s
+            fail hold/shift/FF: -9.4e-05 ns (at least 0), scan_in[5] to u_merge.g_bank[2].forward_data[60]$_DFF_P_/SI; 1 of 17771 endpoints miss
+    PASS  clocks       16 of 16 items passed, 361 s
+
+==============================  ==========  ==========  ==========
+Shift hold, extracted, ns       SS          TT          FF
+==============================  ==========  ==========  ==========
+Release (section 4)             -0.0008     -0.0133     -0.0218
+After this hold repair          met         met         -0.0001
+==============================  ==========  ==========  ==========
+
+One scan input still misses by 0.09 ps at FF, against the repair's 10 ps
+margin. The repair times SS and FF only, while sign-off picks the reference
+register nearest the mean at SS, TT and FF, so the two can still pick
+different registers. The other groups were not run on this database, and the
+change has not yet run through a whole ``make signoff``.

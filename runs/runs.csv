@@ -26,3 +26,4 @@ full_pass_3_droute,"LANES=1, 57270 cells","detailed route, extracted",0.0261,0.0
 full_pass_3_eco,"LANES=1, 57270 cells","routed repair and detailed route on kept guides, extracted",0.0361,0.000,-0.0059,,0 (router),,full_pass_3.rst,5411,
 full_pass_3_final,"LANES=1, 57270 cells","hold repair, detailed route, fill, GDS, signoff",0.0277,0.000,-0.0218,0,0 (signoff drc),17022.2,full_pass_3.rst,103,72574
 tree_attempt_3,"LANES=1, 57270 cells","clock tree without the builder root buffers, long branches split; detailed route, extracted",-0.0001,-0.000,0.0035,0,0 (router),16595.0,full_pass_3.rst,8133,
+hold_repair_after_release,"LANES=1, 57270 cells","hold repair with the constraints read after the parasitics, on the release database; detailed route, finish, signoff slack",0.0320,0.000,-0.0001,,0 (router),17026.8,full_pass_3.rst,63,72637

@@ -46,16 +46,6 @@ foreach {corner kit_corner} {slow SS fast FF} {
     }
 }
 
-set ::clock_tree_built 1
-read_sdc $sdc_func
-
-# Scan chain links are hold paths in shift. The func constraints take the SI
-# pins out of timing; here they are timed for hold only, with the func clocks,
-# which reach every flop through the same tree as in shift, so the one repair
-# mends the hold of both modes.
-set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
-unset_path_exceptions -to $si_pins
-set_false_path -setup -to $si_pins
 source [file join $kit_platform setRC.tcl]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $kit_dont_use
@@ -67,6 +57,21 @@ write_spef $spef
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
+
+# The port delays count from the register nearest the mean clock arrival,
+# which the constraints pick as they are read. Read before the parasitics,
+# they picked a later register than sign-off does, and the scan inputs missed
+# hold by up to 21.8 ps at FF after the repair.
+set ::clock_tree_built 1
+read_sdc $sdc_func
+
+# Scan chain links are hold paths in shift. The func constraints take the SI
+# pins out of timing; here they are timed for hold only, with the func clocks,
+# which reach every flop through the same tree as in shift, so the one repair
+# mends the hold of both modes.
+set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+unset_path_exceptions -to $si_pins
+set_false_path -setup -to $si_pins
 
 proc slack_table {title} {
     set lines [list $title [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]

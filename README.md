@@ -76,8 +76,11 @@ Open, each listed in `signoff/pending` with its figure:
 - Shift-mode hold from the scan inputs to the chain heads: -21.8 ps at FF
   (7 endpoints), -13.3 ps at TT and -0.8 ps at SS. The routed repairs read the
   constraints before the parasitics, so the port delays counted from a later
-  reference register than sign-off's. Reading them after the extraction is
-  the next change to the repair stage.
+  reference register than sign-off's. Since the release, the repair stage
+  reads them after the extraction. Run as a scripted hold repair on the
+  release database, it left one scan input 0.09 ps short at FF and met SS and
+  TT (runs/full_pass_3.rst, section 8); the change has not yet run through a
+  whole `make signoff`.
 - Clock insertion reaches 397 ps at SS against 350, in the flush and the
   packer. Three tree designs have missed it (runs/cts_tree_2.rst,
   runs/full_pass_3.rst): the hand-built root with split gates (400 ps), wide
@@ -112,6 +115,10 @@ deliverables beside the views are the sign-off configuration
 kit that the flow uses (`flow/setup_kit.tcl`, which writes `build/kit/`).
 
 ## Release 1.0
+
+The figures of this README are those of release 1.0. The one later change to
+the flow, the order in which the routed repair stage reads the constraints,
+is described under Status.
 
 Release 1.0 is the commit tagged `v1.0`. Its flow is that of commit b3932ad,
 which the third full pass built from a clean clone with `make signoff`
