@@ -71,7 +71,7 @@ structure, grid, macros, placement, parasitics, corners, constraints,
 exceptions, SDC, goals and the rebuilt views. The five target scripts pass on
 the final database. The RTL is frozen at commit 0b6a5bb.
 
-Open, each listed in `signoff/pending` with its figure:
+Open (the first two are the rows of `signoff/pending`, with their figures):
 
 - Shift-mode hold from the scan inputs to the chain heads: -21.8 ps at FF
   (7 endpoints), -13.3 ps at TT and -0.8 ps at SS. The routed repairs read the
@@ -88,9 +88,9 @@ Open, each listed in `signoff/pending` with its figure:
   with the long branch nets split (392 ps on the detailed route).
 - The scan chains are stitched by place, not by clock branch, and carry no
   lockup latch; their links are repaired for hold instead.
-- The hold repair still takes 13,615 buffers over the stages, most of them
-  after the first detailed route, where extraction reads the flush's branch
-  47 ps later than the tree stage does.
+- The hold repair still takes 13,615 buffers over the stages: 6,201 at the
+  tree and 5,411 after the first detailed route, where extraction reads the
+  flush's branch 47 ps later than the tree stage does.
 - One mutant survives, the merge gate's clear term inverted.
   `scripts/mutant_equiv.sh` proves by k-induction that it changes no output of
   the merge unit (runs/mutants_survivors.rst). IDLE after a core reset and the
