@@ -144,6 +144,7 @@ The test command is `make test`, which `.ci/run` calls. It runs, in order:
 | Step | What runs |
 |---|---|
 | function | `signoff run signoff/vanikoro_bin.toml --only lock,design,bench,mutants,coverage` |
+| mutant proof | `scripts/mutant_equiv.sh`, and its failing case |
 | flow | synthesis (ORFS), floorplan, pins, macros, taps, power grid, scan swap, placement, scan stitch |
 | placed checks | `flow/pnr/check_placed.tcl` in both modes, and its failing case |
 | early | `signoff run --early` on the stitched database |
