@@ -352,6 +352,213 @@ clock_tree_synthesis \
     -dont_use_dummy_load
 
 # ------------------------------------------------------------------------------
+# Upper tree rebuilt by bisection
+# ------------------------------------------------------------------------------
+
+# Above its leaf clusters the builder's trees ran long branch nets: in the
+# free branch one buffer drove eight leaf buffers spread over 130 um, with a
+# leaf at each end of the die, 279 um of wire and 124 ps to its far leaf at
+# SS on the extracted database; the packer's branches took 83 to 88 ps in one
+# stage each. The path to the flush also doubled back, from the root at the
+# centre north to the builder's root buffer and branch buffer in the west and
+# then east again (runs/full_pass_3.rst). Above the leaf level each core_clk
+# tree is therefore built again here. Its loads are the leaf-level buffers
+# that drive registers or macros, the gate clones (whose leaf buffers are
+# taken out, one level fewer) and any other load of the upper nets. They are
+# grouped by place, two to four groups at a time, until a group holds at most
+# CTS_GROUP loads within CTS_GROUP_SPAN um (half-perimeter). Each group gets a
+# buffer at its centre, driven from its parent's buffer, so that every upper
+# net is short and has few loads, and no path runs away from its sinks. The
+# first level's buffers stand CTS_ROOT_PULL of the way from their group's
+# centre towards the tree's driver, a unit gate (ICGx8DC) or a root buffer,
+# so that the x16 buffers drive more of the wire. On the stitched database of
+# the third full pass this took the tree stage's worst insertion at SS from
+# 363 to 307 ps (320 ps with the first level at the centres), its skew from
+# 114 to 99 ps, and the tree stage's hold buffers from 6,201 to 4,169.
+set group_max_loads [env_or CTS_GROUP 16]
+set group_max_span  [env_or CTS_GROUP_SPAN 60.0]
+set leaf_max_span   [env_or CTS_LEAF_SPAN 50.0]
+set upper_master    [$db findMaster BUFx16f_ASAP7_75t_L]
+set root_pull       [env_or CTS_ROOT_PULL 0.4]
+
+proc is_builder_buffer {inst} {
+    return [expr {[string match clkbuf_* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]}]
+}
+
+# A builder buffer is an upper one when it drives another builder buffer,
+# when it drives only gate clones, whose clock pins the upper buffers drive
+# directly, one level fewer, or when its loads spread over more than
+# CTS_LEAF_SPAN um: one leaf buffer of the free branch drove five gate clones
+# over 172 um
+proc is_upper_buffer {inst} {
+    if {![is_builder_buffer $inst]} { return 0 }
+    set gates_only 1
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        if {[is_builder_buffer [$iterm getInst]]} { return 1 }
+        if {![string match ICG* [[[$iterm getInst] getMaster] getName]]} { set gates_only 0 }
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs [microns $x]
+        lappend ys [microns $y]
+    }
+    if {[llength $xs] < 2} { return 0 }
+    if {$gates_only} { return 1 }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    return [expr {$span > $::leaf_max_span}]
+}
+
+# Upper buffers and the loads below them, from one net down
+proc upper_tree {net} {
+    set uppers {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {[is_upper_buffer $inst]} {
+            lassign [upper_tree [[$inst findITerm Y] getNet]] below_uppers below_loads
+            lappend uppers $inst {*}$below_uppers
+            lappend loads {*}$below_loads
+        } else {
+            lassign [$iterm getAvgXY] ok x y
+            if {!$ok} { lassign [$inst getLocation] x y }
+            lappend loads [list $iterm [microns $x] [microns $y]]
+        }
+    }
+    return [list $uppers $loads]
+}
+
+proc load_span {loads} {
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                  + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc small_group {loads} {
+    return [expr {[llength $loads] <= $::group_max_loads && [load_span $loads] <= $::group_max_span}]
+}
+
+# Two to four groups by place, by k-means from the loads farthest apart, so
+# that a load far from the rest gets a group of its own. The fewest groups
+# that are all small enough are taken, else four.
+proc parts {loads} {
+    set least [expr {min(4, max(2, int(ceil([llength $loads] / double($::group_max_loads)))))}]
+    for {set count $least} {$count <= 4} {incr count} {
+        set groups [kmeans $loads $count]
+        set small 1
+        foreach group $groups {
+            if {[llength $group] > 1 && ![small_group $group]} { set small 0 }
+        }
+        if {$small} { break }
+    }
+    return $groups
+}
+
+proc kmeans {loads count} {
+    set count [expr {min($count, [llength $loads])}]
+    set centres [list [lrange [lindex $loads 0] 1 2]]
+    while {[llength $centres] < $count} {
+        set best ""
+        set best_distance -1
+        foreach load $loads {
+            lassign $load iterm x y
+            set nearest 1e9
+            foreach centre $centres {
+                lassign $centre cx cy
+                set nearest [expr {min($nearest, abs($x - $cx) + abs($y - $cy))}]
+            }
+            if {$nearest > $best_distance} { set best_distance $nearest; set best [list $x $y] }
+        }
+        lappend centres $best
+    }
+    for {set iteration 0} {$iteration < 20} {incr iteration} {
+        set groups [lrepeat $count {}]
+        foreach load $loads {
+            lassign $load iterm x y
+            set best 0
+            set best_distance 1e9
+            set index 0
+            foreach centre $centres {
+                lassign $centre cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} { set best_distance $distance; set best $index }
+                incr index
+            }
+            lset groups $best [concat [lindex $groups $best] [list $load]]
+        }
+        set centres [lmap group $groups centre $centres {
+            if {![llength $group]} { set centre } else {
+                list [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}] \
+                     [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            }
+        }]
+    }
+    return [lmap group $groups {if {![llength $group]} continue; set group}]
+}
+
+proc build_upper {net loads name level} {
+    if {[small_group $loads] || [llength $loads] == 1} {
+        foreach load $loads {
+            [lindex $load 0] connect $net
+        }
+        return
+    }
+    set index 0
+    foreach part [parts $loads] {
+        if {![llength $part]} { continue }
+        if {[llength $part] == 1} {
+            [lindex $part 0 0] connect $net
+            continue
+        }
+        set part_name "${name}_${level}_$index"
+        set buffer [odb::dbInst_create [ord::get_db_block] $::upper_master "clktree_$part_name"]
+        set part_net [new_clock_net "clktree_net_$part_name"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $part_net
+        set x [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+        if {$level == 1} {
+            lassign $::tree_origin ox oy
+            set x [expr {$x + $::root_pull * ($ox - $x)}]
+            set y [expr {$y + $::root_pull * ($oy - $y)}]
+        }
+        place_at $buffer $x $y
+        incr ::upper_buffers_added
+        build_upper $part_net $part $part_name [expr {$level + 1}]
+        incr index
+    }
+}
+
+set upper_buffers_removed 0
+set upper_buffers_added 0
+set apb_net_name [[[$block findBTerm apb_pclk] getNet] getName]
+foreach name $tree_nets {
+    if {$name eq $apb_net_name} { continue }
+    set net [$block findNet $name]
+    lassign [upper_tree $net] uppers loads
+    if {![llength $uppers]} { continue }
+    foreach load $loads { [lindex $load 0] disconnect }
+    foreach inst $uppers {
+        set out_net [[$inst findITerm Y] getNet]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr upper_buffers_removed
+    }
+    set tree_origin {0 0}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { lassign [[$iterm getInst] getLocation] ox oy; set tree_origin [list [microns $ox] [microns $oy]] }
+    }
+    set short_name [regsub -all {[^A-Za-z0-9_]+} $name _]
+    build_upper $net $loads $short_name 1
+    puts [format "Upper tree of %-40s %4d loads" $name [llength $loads]]
+}
+puts "Upper tree buffers: $upper_buffers_removed of the builder's taken out, $upper_buffers_added placed"
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
 
