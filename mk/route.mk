@@ -23,7 +23,7 @@ define route_run
 	grep -E '^(Saved|\[ERROR|Error)' $(ROUTE_LOGS)/$(2).log || true
 endef
 
-.PHONY: cts groute droute eco hold_eco finish gds route clock_insertion clock_insertion_cts \
+.PHONY: cts groute droute eco hold_eco route_fix finish gds route clock_insertion clock_insertion_cts \
         clock_insertion_case
 
 # ------------------------------------------------------------------------------
@@ -35,6 +35,7 @@ groute: $(ROUTE_DIR)/10_groute.odb
 droute: $(ROUTE_DIR)/11_droute.odb
 eco:    $(ROUTE_DIR)/13_eco_route.odb
 hold_eco: $(ROUTE_DIR)/15_hold_route.odb
+route_fix: $(ROUTE_DIR)/16_route_fix.odb
 finish: $(ROUTE_DIR)/final.odb
 gds:    $(ROUTE_DIR)/final.gds
 route:  gds clock_insertion
@@ -49,18 +50,27 @@ $(ROUTE_DIR)/10_groute.odb: $(ROUTE_SCRIPTS)/groute.tcl $(ROUTE_DIR)/9_cts.odb
 $(ROUTE_DIR)/11_droute.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/10_groute.odb
 	$(call route_run,droute,11_droute)
 
-$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/11_droute.odb
+# Each routed database is extracted in a session of its own, which saves no
+# database: extraction rewrites the wires in memory (extract.tcl)
+$(ROUTE_DIR)/11_droute.spef: $(ROUTE_SCRIPTS)/extract.tcl $(ROUTE_DIR)/11_droute.odb
+	$(call route_run,extract,11_extract,EXTRACT_STAGE=11_droute)
+
+$(ROUTE_DIR)/12_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/11_droute.odb $(ROUTE_DIR)/11_droute.spef
 	$(call route_run,eco,12_eco,ECO_FROM=11_droute ECO_TO=12_eco ECO_REPAIR=full)
 
+# The router keeps every wire of the database and routes the nets that the
+# repair changed
 $(ROUTE_DIR)/13_eco_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/12_eco.odb
 	$(call route_run,droute,13_eco_route,DROUTE_FROM=12_eco DROUTE_TO=13_eco_route)
 
+$(ROUTE_DIR)/13_eco_route.spef: $(ROUTE_SCRIPTS)/extract.tcl $(ROUTE_DIR)/13_eco_route.odb
+	$(call route_run,extract,13_extract,EXTRACT_STAGE=13_eco_route)
+
 # Hold on the extraction of the last route, repaired only where it misses
-$(ROUTE_DIR)/14_hold_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/13_eco_route.odb
+$(ROUTE_DIR)/14_hold_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/13_eco_route.odb $(ROUTE_DIR)/13_eco_route.spef
 	$(call route_run,eco,14_hold_eco,ECO_FROM=13_eco_route ECO_TO=14_hold_eco ECO_REPAIR=hold)
 
 # With no hold miss the database is routed already, and the router is not run
-# on it: read back, its own wires break on thousands of nets (runs/full_pass_3.rst)
 $(ROUTE_DIR)/15_hold_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/14_hold_eco.odb
 	mkdir -p $(ROUTE_LOGS)
 	if grep -Eq '^nets with new pins +0$$' $(ROUTE_DIR)/reports/14_hold_eco.rpt; then \
@@ -73,13 +83,18 @@ $(ROUTE_DIR)/15_hold_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/14_hold
 	fi
 	grep -E '^(Saved|\[ERROR|Error|15_hold_route)' $(ROUTE_LOGS)/15_hold_route.log || true
 
-$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/15_hold_route.odb
-	$(call route_run,finish,16_finish)
+# The router's checker over the whole block, and the nets at its markers
+# routed again (route_fix.tcl)
+$(ROUTE_DIR)/16_route_fix.odb: $(ROUTE_SCRIPTS)/route_fix.tcl $(ROUTE_DIR)/15_hold_route.odb
+	$(call route_run,route_fix,16_route_fix)
+
+$(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/16_route_fix.odb
+	$(call route_run,finish,17_finish)
 
 $(ROUTE_DIR)/final.gds: $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR)/final.odb $(BUILD)/kit/kit.tcl
 	$(PYTHON_EXE) $(ROUTE_SCRIPTS)/gds.py $(ROUTE_DIR) $(BUILD)/kit/kit.tcl \
-	    > $(ROUTE_LOGS)/17_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/17_gds.log; exit 1; }
-	tail -n 3 $(ROUTE_LOGS)/17_gds.log
+	    > $(ROUTE_LOGS)/18_gds.log 2>&1 || { tail -n 20 $(ROUTE_LOGS)/18_gds.log; exit 1; }
+	tail -n 3 $(ROUTE_LOGS)/18_gds.log
 
 # ------------------------------------------------------------------------------
 # Clock insertion delay, one session a corner

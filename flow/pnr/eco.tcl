@@ -4,22 +4,21 @@
 
 # The placement and global-route estimates come out optimistic against the
 # kit's extraction on the long nets, and the hold repair of the tree stage
-# balances against estimated clock wires. This stage extracts a routed
-# database and repairs on those parasitics. The changed nets get new global
-# routes; every other net keeps its own, so that the detailed route, which
-# runs in a session of its own (droute.tcl), follows the same guides as
-# before.
+# balances against estimated clock wires. This stage reads the extraction of a
+# routed database, made in a session of its own (extract.tcl), and repairs on
+# those parasitics. The changed nets lose their wires and get new global
+# routes; every other net, the clock nets among them, keeps its wires and
+# guides, and the detailed route that follows (droute.tcl, a session of its
+# own) routes only the changed nets.
 #
 # ECO_REPAIR=full (after the first detailed route) repairs slew, setup and
 # hold; ECO_REPAIR=hold (after the last one) repairs hold only where an
 # endpoint misses, and leaves the database unchanged otherwise.
 #
-# Every wire is taken up once anything has changed. Read back from a saved
-# database, the detailed router's own wires break: with only the changed nets
-# taken up, its first iteration ended with 2.2 million violations and
-# checkConnectivity breaks on 9,069 nets that the repair had not touched, and
-# with only the clock nets' wires kept it still counted 37,312 violations a
-# third of the way through (runs/full_pass_3.rst).
+# The database is never extracted in this session: extract_parasitics
+# rewrites the routed wires in memory, and a database saved after it read
+# back broken in the router (checkConnectivity breaks on 9,069 untouched nets,
+# runs/full_pass_3.rst; the cause in runs/full_pass_5.rst).
 
 source [file join [file dirname [info script]] common.tcl]
 
@@ -51,9 +50,10 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $kit_dont_use
 
 set spef [file join $pnr_dir $from_stage.spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file [file join $kit_platform rcx_patterns.rules]
-write_spef $spef
+if {![file readable $spef]} {
+    puts stderr "Error: $spef is missing, run the extraction of $from_stage first"
+    exit 1
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $spef
 }
@@ -192,13 +192,6 @@ foreach net [$block getNets] {
 puts "ECO: $new_cells new cells, $changed_cells new, resized or moved, [llength $rerouted] nets with new pins"
 
 global_route -end_incremental -verbose
-
-if {[llength $rerouted]} {
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-        odb::dbWire_destroy [$net getWire]
-    }
-}
 
 set channel [open [file join $reports_dir ${to_stage}_nets.txt] w]
 puts $channel [join $rerouted \n]

@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_stage 15_hold_route
+load_stage 16_route_fix
 
 set block [ord::get_db_block]
 
@@ -31,7 +31,7 @@ global_connect
 # Database, DEF and netlist
 # ------------------------------------------------------------------------------
 
-save_stage 16_final
+save_stage 17_final
 write_db [file join $pnr_dir final.odb]
 puts "Saved [file join $pnr_dir final.odb]"
 
