@@ -554,6 +554,17 @@ the west write-combining pair to the W register in the band under the macros.
 These cells are fixed before the tree builder runs, which then builds one tree
 for each unit gate's net, for that free branch and for ``apb_pclk``.
 
+Of each ``core_clk`` tree the builder's leaf clusters are kept, and the levels
+above them are built again by the tree stage. The builder's branch nets ran
+up to 279 um to eight leaves, 124 ps in one stage at SS on the third full
+pass, and the path to the flush went west from the root and then back east.
+The loads of the upper tree (the leaf buffers that drive registers or macros,
+and the gate clones, whose own leaf buffers are taken out) are grouped by
+place, two to four groups at a time by k-means, until a group holds at most
+16 loads within 60 um. Each group gets a ``BUFx16f_ASAP7_75t_L`` at its centre;
+the first level stands 0.4 of the way from there towards the unit gate or
+root buffer that drives it, so that the x16 buffers drive more of the wire.
+
 A register-level gate that serves registers spread far apart, such as the
 packer's half-line slots or the input buffer's entries, is split into clones
 (``ICGx4_ASAP7_75t_L``), one for each group of at most 24 registers within
@@ -568,11 +579,13 @@ After the tree is built, a register that the builder left on a branch net is
 moved to the nearest leaf buffer of that branch, and every clock net above the
 leaves is given twice the minimum width and spacing on M5 and M6. The kit's
 extraction gives those nets the same resistance as minimum-width wires, so
-the rule gains only the coupling of the wider spacing. On the third full pass
-extraction read the flush branch 47 ps and the packer branch 9 ps slower than
-the tree stage. The flush's widest branch net routes 279 um, where the stage's
-estimate holds about 165 um of wire. The record of the third full pass (runs/)
-gives the figures.
+the rule gains only the coupling of the wider spacing. On the third full pass,
+with the builder's upper tree, extraction read the flush branch 47 ps slower
+than the tree stage: its widest branch net routed 279 um, where the stage's
+estimate held about 165 um of wire. With the rebuilt upper tree the fourth
+full pass read the worst sink at 306.5 ps at the tree stage and 300.6 ps on
+the extraction of the first detailed route (SS, no derates). The records of
+the clock tree and of the fourth full pass (runs/) give the figures.
 
 10.4 Scan
 ---------
