@@ -6,23 +6,33 @@
 # The router counts its violations only where its workers ran in its last
 # iteration. Run afresh over the whole block, its checker found one marker
 # that the route had not counted (a corner spacing on M3, runs/full_pass_4.rst).
-# This stage runs the checker over the block; the signal nets at its markers
-# lose their wires and are routed again, with every other wire kept, for up
-# to three rounds. Some markers of a whole-block check lie at the edges of its
-# check tiles and are not repeated in a check of a box around them; their nets
-# are routed again all the same, which costs little. The stage reports each
-# round and leaves the judgement to sign-off.
+# make runs this script in rounds on a working copy of the last routed
+# database: FIX_MODE=check runs the checker over the block and lists its
+# markers; FIX_MODE=route takes up the wires of the signal nets at those
+# markers and routes them again, with every other wire kept. Some markers of a
+# whole-block check lie at the edges of its check tiles and are not repeated in
+# a check of a box around them; their nets are routed again all the same,
+# which costs little. Check and route run in sessions of their own, since the
+# checker's memory is not given back: the two in one session took 33 GB at the
+# router's pin access (runs/full_pass_5.rst). The judgement is sign-off's.
 
 source [file join [file dirname [info script]] common.tcl]
 
-set from_stage [env_or FIX_FROM 15_hold_route]
-set to_stage   [env_or FIX_TO   16_route_fix]
-load_stage $from_stage
+set stage  [env_or FIX_STAGE 16_route_fix_work]
+set mode   [env_or FIX_MODE  check]
+set round  [env_or FIX_ROUND 0]
+if {$mode ni {check route}} {
+    puts stderr "Error: FIX_MODE is $mode, not check or route"
+    exit 1
+}
+load_stage $stage
 
 set block [ord::get_db_block]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-set max_rounds 3
+set check_report   [file join $reports_dir 16_route_fix_check$round.rpt]
+set markers_file   [file join $reports_dir 16_route_fix_markers$round.txt]
+set summary_report [file join $reports_dir 16_route_fix.rpt]
 
 # ------------------------------------------------------------------------------
 # Markers
@@ -34,6 +44,10 @@ set max_rounds 3
 #       bbox = (x1, y1) - (x2, y2) on Layer LAYER
 # Any other line stops the stage.
 proc read_markers {path} {
+    if {![file readable $path]} {
+        puts stderr "Error: the checker's report $path is missing"
+        exit 1
+    }
     set markers {}
     set channel [open $path r]
     set lines [split [read $channel] \n]
@@ -72,62 +86,65 @@ proc marker_text {marker} {
         [dict get $marker layer] $x1 $y1 $x2 $y2 [join [dict get $marker nets] " "]]
 }
 
-proc block_markers {round} {
-    global reports_dir to_stage
-    set path [file join $reports_dir ${to_stage}_check$round.rpt]
-    drt::check_drc -output_file $path
-    if {![file exists $path]} {
-        puts stderr "Error: the checker wrote no report $path"
-        exit 1
-    }
-    return [read_markers $path]
+proc append_summary {lines} {
+    set channel [open $::summary_report a]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
 }
 
 # ------------------------------------------------------------------------------
-# Rounds of check and reroute
+# Check
 # ------------------------------------------------------------------------------
 
-set lines {}
-set round 0
-while 1 {
-    set markers [block_markers $round]
-    lappend lines [format "round %d: %d markers over the block" $round [llength $markers]]
-    foreach marker $markers { lappend lines "  [marker_text $marker]" }
-    if {![llength $markers] || $round == $max_rounds} { break }
-    set rerouted {}
-    foreach marker $markers {
-        foreach name [dict get $marker nets] {
-            set net [$block findNet $name]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
-            if {$name ni $rerouted} { lappend rerouted $name }
-        }
+if {$mode eq "check"} {
+    file delete $check_report
+    drt::check_drc -output_file $check_report
+    set markers [read_markers $check_report]
+    set lines [list [format "round %d: %d markers over the block" $round [llength $markers]]]
+    set by_rule [dict create]
+    foreach marker $markers { dict incr by_rule "[dict get $marker rule] [dict get $marker layer]" }
+    foreach key [lsort [dict keys $by_rule]] { lappend lines [format "  %6d  %s" [dict get $by_rule $key] $key] }
+    if {[llength $markers] <= 20} {
+        foreach marker $markers { lappend lines "  [marker_text $marker]" }
     }
-    lappend lines [format "round %d: %d signal nets routed again: %s" $round [llength $rerouted] [join $rerouted " "]]
-    if {![llength $rerouted]} { break }
-    global_route -start_incremental
-    foreach name $rerouted {
+    append_summary $lines
+    set channel [open $markers_file w]
+    puts $channel [llength $markers]
+    close $channel
+    exit 0
+}
+
+# ------------------------------------------------------------------------------
+# Route the nets at the markers again
+# ------------------------------------------------------------------------------
+
+set rerouted {}
+foreach marker [read_markers $check_report] {
+    foreach name [dict get $marker nets] {
         set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} { continue }
+        if {$name ni $rerouted} { lappend rerouted $name }
     }
-    global_route -end_incremental -verbose
-    detailed_route \
-        -output_drc [file join $reports_dir ${to_stage}_drc$round.rpt] \
-        -drc_report_iter_step 5 \
-        -verbose 1
-    incr round
+}
+if {![llength $rerouted]} {
+    append_summary [list [format "round %d: no signal net at the markers, nothing routed" $round]]
+    exit 0
 }
 
-# ------------------------------------------------------------------------------
-# Report
-# ------------------------------------------------------------------------------
+global_route -start_incremental
+foreach name $rerouted {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental -verbose
+detailed_route \
+    -output_drc [file join $reports_dir 16_route_fix_drc$round.rpt] \
+    -drc_report_iter_step 5 \
+    -verbose 1
 
 set unrouted [expr {![design_is_routed -verbose]}]
+append_summary [list [format "round %d: %d signal nets routed again, %d router violations, unrouted nets found %d" \
+    $round [llength $rerouted] [drt::detailed_route_num_drvs] $unrouted]]
 
-set channel [open [file join $reports_dir $to_stage.rpt] w]
-puts $channel [join $lines \n]
-puts $channel [format "%-40s %8d" "markers over the block at the end" [llength $markers]]
-puts $channel [format "%-40s %8d" "unrouted nets found" $unrouted]
-close $channel
-puts [exec cat [file join $reports_dir $to_stage.rpt]]
-
-save_stage $to_stage
+save_stage $stage
