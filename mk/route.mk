@@ -58,8 +58,8 @@ $(ROUTE_DIR)/11_droute.spef: $(ROUTE_SCRIPTS)/extract.tcl $(ROUTE_DIR)/11_droute
 $(ROUTE_DIR)/12_eco.odb: $(ROUTE_SCRIPTS)/eco.tcl $(ROUTE_DIR)/11_droute.odb $(ROUTE_DIR)/11_droute.spef
 	$(call route_run,eco,12_eco,ECO_FROM=11_droute ECO_TO=12_eco ECO_REPAIR=full)
 
-# The router keeps every wire of the database and routes the nets that the
-# repair changed
+# Every wire is routed again on the kept guides once the repair has changed
+# anything (eco.tcl)
 $(ROUTE_DIR)/13_eco_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/12_eco.odb
 	$(call route_run,droute,13_eco_route,DROUTE_FROM=12_eco DROUTE_TO=13_eco_route)
 
@@ -84,28 +84,11 @@ $(ROUTE_DIR)/15_hold_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/14_hold
 	grep -E '^(Saved|\[ERROR|Error|15_hold_route)' $(ROUTE_LOGS)/15_hold_route.log || true
 
 # The router's checker over the whole block, and the nets at its markers
-# routed again, in rounds on a working copy (route_fix.tcl); up to three
-# reroutes, and the stage ends with a check
+# routed again, in rounds on a working copy (route_fix.sh, route_fix.tcl); up
+# to three reroutes, and the stage ends with a check
 FIX_ROUNDS := 3
-$(ROUTE_DIR)/16_route_fix.odb: $(ROUTE_SCRIPTS)/route_fix.tcl $(ROUTE_DIR)/15_hold_route.odb
-	mkdir -p $(ROUTE_LOGS) $(ROUTE_DIR)/reports
-	rm -f $(ROUTE_DIR)/reports/16_route_fix*
-	cp $(ROUTE_DIR)/15_hold_route.odb $(ROUTE_DIR)/16_route_fix_work.odb
-	start=$$(date +%s); \
-	for round in $$(seq 0 $(FIX_ROUNDS)); do \
-	    for mode in check route; do \
-	        log=$(ROUTE_LOGS)/16_route_fix_$${mode}$$round.log; \
-	        FIX_MODE=$$mode FIX_ROUND=$$round openroad -no_init -threads $(ROUTE_THREADS) -exit \
-	            $(ROUTE_SCRIPTS)/route_fix.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
-	        if [ $$mode = check ]; then \
-	            markers=$$(cat $(ROUTE_DIR)/reports/16_route_fix_markers$$round.txt); \
-	            if [ "$$markers" = 0 ] || [ $$round = $(FIX_ROUNDS) ]; then break 2; fi; \
-	        fi; \
-	    done; \
-	done; \
-	echo "16_route_fix $$(( $$(date +%s) - start )) s" | tee $(ROUTE_LOGS)/16_route_fix.time
-	cat $(ROUTE_DIR)/reports/16_route_fix.rpt
-	mv $(ROUTE_DIR)/16_route_fix_work.odb $@
+$(ROUTE_DIR)/16_route_fix.odb: $(ROUTE_SCRIPTS)/route_fix.sh $(ROUTE_SCRIPTS)/route_fix.tcl $(ROUTE_DIR)/15_hold_route.odb
+	bash $(ROUTE_SCRIPTS)/route_fix.sh $(ROUTE_DIR) $(ROUTE_THREADS) $(FIX_ROUNDS)
 
 $(ROUTE_DIR)/final.odb: $(ROUTE_SCRIPTS)/finish.tcl $(ROUTE_DIR)/16_route_fix.odb
 	$(call route_run,finish,17_finish)

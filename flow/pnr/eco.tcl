@@ -6,10 +6,9 @@
 # kit's extraction on the long nets, and the hold repair of the tree stage
 # balances against estimated clock wires. This stage reads the extraction of a
 # routed database, made in a session of its own (extract.tcl), and repairs on
-# those parasitics. The changed nets lose their wires and get new global
-# routes; every other net, the clock nets among them, keeps its wires and
-# guides, and the detailed route that follows (droute.tcl, a session of its
-# own) routes only the changed nets.
+# those parasitics. The changed nets get new global routes; every other net
+# keeps its own, so that the detailed route, which runs in a session of its
+# own (droute.tcl), follows the same guides as before.
 #
 # ECO_REPAIR=full (after the first detailed route) repairs slew, setup and
 # hold; ECO_REPAIR=hold (after the last one) repairs hold only where an
@@ -192,6 +191,17 @@ foreach net [$block getNets] {
 puts "ECO: $new_cells new cells, $changed_cells new, resized or moved, [llength $rerouted] nets with new pins"
 
 global_route -end_incremental -verbose
+
+# Once anything has changed, every wire is taken up and the detailed route
+# follows the guides. Routed with the unchanged nets' wires kept, the router
+# stopped 25 minutes in with DRT-1231 (pins without an access point, on nets
+# that the repair had not changed, runs/full_pass_5.rst).
+if {[llength $rerouted]} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 
 set channel [open [file join $reports_dir ${to_stage}_nets.txt] w]
 puts $channel [join $rerouted \n]

@@ -6,8 +6,8 @@
 # The router counts its violations only where its workers ran in its last
 # iteration. Run afresh over the whole block, its checker found one marker
 # that the route had not counted (a corner spacing on M3, runs/full_pass_4.rst).
-# make runs this script in rounds on a working copy of the last routed
-# database: FIX_MODE=check runs the checker over the block and lists its
+# route_fix.sh runs this script in rounds on a working copy of the last
+# routed database: FIX_MODE=check runs the checker over the block and lists its
 # markers; FIX_MODE=route takes up the wires of the signal nets at those
 # markers and routes them again, with every other wire kept. Some markers of a
 # whole-block check lie at the edges of its check tiles and are not repeated in
@@ -120,6 +120,31 @@ if {$mode eq "check"} {
 # ------------------------------------------------------------------------------
 
 set rerouted {}
+# Pins that the router found without an access point in an earlier attempt of
+# this round (route_fix.sh), given as INSTANCE/PIN
+set pins_file [file join $reports_dir 16_route_fix_pins$round.txt]
+if {[file readable $pins_file]} {
+    set channel [open $pins_file r]
+    foreach pin [split [read $channel] \n] {
+        if {$pin eq ""} { continue }
+        set slash [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$slash - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        if {$inst eq "NULL"} {
+            puts stderr "Error: no instance for pin $pin in $pins_file"
+            exit 1
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            puts stderr "Error: pin $pin has no net"
+            exit 1
+        }
+        set name [[$iterm getNet] getName]
+        if {$name ni $rerouted} { lappend rerouted $name }
+    }
+    close $channel
+}
 foreach marker [read_markers $check_report] {
     foreach name [dict get $marker nets] {
         set net [$block findNet $name]
