@@ -84,9 +84,11 @@ $(ROUTE_DIR)/15_hold_route.odb: $(ROUTE_SCRIPTS)/droute.tcl $(ROUTE_DIR)/14_hold
 	grep -E '^(Saved|\[ERROR|Error|15_hold_route)' $(ROUTE_LOGS)/15_hold_route.log || true
 
 # The router's checker over the whole block, and the nets at its markers
-# routed again, in rounds on a working copy (route_fix.sh, route_fix.tcl); up
-# to three reroutes, and the stage ends with a check
-FIX_ROUNDS := 3
+# routed again on a working copy (route_fix.sh, route_fix.tcl); the stage ends
+# with a check. One round: most of the whole-block markers lie on the edges of
+# the checker's own tiles (every 3.99 um) and come back after any route, so
+# further rounds do not converge (runs/full_pass_5.rst).
+FIX_ROUNDS := 1
 $(ROUTE_DIR)/16_route_fix.odb: $(ROUTE_SCRIPTS)/route_fix.sh $(ROUTE_SCRIPTS)/route_fix.tcl $(ROUTE_DIR)/15_hold_route.odb
 	bash $(ROUTE_SCRIPTS)/route_fix.sh $(ROUTE_DIR) $(ROUTE_THREADS) $(FIX_ROUNDS)
 
