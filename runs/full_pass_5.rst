@@ -87,3 +87,74 @@ Check and reroute in one session reached 32.6 GB at the router's pin access,
 beside a 22 GB route, and the kernel stopped it for want of memory; the
 checker's memory is not given back, so check and reroute each run in a
 session of their own.
+
+2 Run
+-----
+
+A clean clone of the repository ran ``make signoff`` with
+``SIGNOFF_ARGS=--record``, an empty HOME and every OpenROAD stage at 8
+threads. The clone was brought forward as the flow changed, and make was
+started again each time; make redoes a stage when its inputs' content
+changes, and no stage's inputs changed after it ran, so the results are those
+of a build of commit 68bba38. The stages up to the first detailed route ran at
+commit 97866f1 (the fourth pass's flow); the routed repair ran at commit
+a460950 with the unchanged wires kept and stopped as in section 1.2; the
+stages from the routed repair on ran at commit 8710fb4 and later, whose
+changes after it touched only the route-fix stage's round count (commit
+68bba38). The route-fix stage was stopped after its second check, when the
+round count was lowered to one, and its working database taken as the stage's
+result: these are the steps that the stage runs with one round.
+
+==================  ==========  ======================================================
+Stage               Time        Result
+==================  ==========  ======================================================
+Synthesis to scan   about 10    identical to the fourth pass's
+stitch              min
+Clock tree          118 s       4,169 hold buffers, as on the fourth pass
+Global route        486 s       no overflow; -18.5 ps setup at SS and -9.8 ps hold at
+                                FF (global-route parasitics); 186 slew buffers, 804
+                                hold buffers
+Detailed route      2622 s      17,091, ..., 0 violations (router)
+Extraction          18 s        11_droute.spef
+Routed repair       114 s       before: +4.3 ps setup at SS, -69.9 ps hold at SS and
+                                -60.1 ps at FF; 3,746 hold buffers, 3,772 new cells,
+                                6,291 nets with new pins
+Detailed route      2583 s      every wire again on the kept guides: 17,354, 2,485,
+                                1,706, 38, 1, 1, 0 violations
+Extraction          19 s        13_eco_route.spef
+Hold repair         72 s        before: +13.3 ps setup at SS, +12.9 ps hold at SS,
+                                -7.3 ps at FF (scan inputs' margin included); 142 hold
+                                buffers, 289 nets with new pins
+Detailed route      45 min      17,449, 2,415, 1,702, 44, 2, 2, 0 violations
+Route fix           37 min      check 2.5 min: 801 markers; 313 signal nets routed
+                                again (31 min: 1,478, 44, 10, 0 violations); check
+                                2.7 min: 441 markers
+Finish              89 s        extracted: setup +10.1 ps at SS and +308.3 ps at FF;
+                                hold +28.3 ps at SS and -2.1 ps at FF (the flow's view,
+                                func constraints with the chain links timed); 16,663.8
+                                um2 of cells
+==================  ==========  ======================================================
+
+The figures up to the hold repair are those of the fourth pass, digit for
+digit: the flow up to there is the same, and runs repeat at a fixed thread
+count. Hold buffers over the stages: 4,169 + 804 + 3,746 + 142 = 8,861.
+
+3 Route fix
+-----------
+
+The whole-block check of the last detailed route gave 801 markers::
+
+    Lef58EolKeepOut     301 M2, 171 M3, 44 M4, 18 M5
+    Metal Spacing        81 M2,  34 M3,  3 M4,  5 M5
+    Corner Spacing       17 M2,  35 M3, 10 M4,  2 M5
+    Lef58SpacingEndOfLine 20 M2, 17 M3, 13 M4,  6 M5
+    Min Width             2 M2,  20 M3,  2 M4
+
+Among them was the fourth pass's sign-off marker, a corner spacing on M3
+between ``_001440_`` and ``net6687``, with a minimum width and an end-of-line
+keep-out of ``net6687`` beside it. 632 of the 801 markers have an edge within
+0.02 um of a multiple of 3.99 um (7 global-route cells), the checker's tile
+edges. After the 313 signal nets at the markers were routed again, the check
+gave 441 markers, 338 of them on those tile edges, and none on ``_001440_`` or
+``net6687``. Since the tile-edge markers come back after any route, further
+rounds would not converge, and the stage now runs one round.
