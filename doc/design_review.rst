@@ -130,9 +130,13 @@ passed, and planned that it has not been made yet.
        the tree on M5 and M6, with about 80 ps to the root gates and 270 ps
        below them.
      - Clock tree run, with the project's insertion-delay script at SS and FF
-       on every register and macro clock pin (first full pass: 467 ps at SS,
-       285 ps at FF, so the fix is not yet enough at SS)
-     - open
+       on every register and macro clock pin. The first full pass gave 467 ps
+       at SS and 285 ps at FF, and the third 397 ps at SS, so the fix above
+       was not enough. With the upper tree rebuilt by place (specification,
+       section 10.3), the fifth full pass gave 189.8 to 301.4 ps at SS and
+       214.1 ps at FF at worst on the extracted final database (run record of
+       the fifth full pass)
+     - passed
 
 2 Further cases
 ===============

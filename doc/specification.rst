@@ -597,8 +597,13 @@ domain, so no chain crosses clocks and none needs a lockup latch. Within the
 core domain a chain can link registers on branches of different delay. Each
 link is timed for hold in the repairs after the tree, after global routing and
 after each detailed route, and the scan shift simulation shifts every chain on
-the final netlist. The chains are not ordered by clock branch. No chain ends
-on the first stage of a synchronizer. Table 13 gives the chains of the
+the final netlist. The chains are not ordered by clock branch and carry no
+lockup latch. On the fourth full pass's first detailed route, 1,123 of the
+8,203 links joined flip-flops under different unit roots; at SS, 248 links
+had their capture clock 20 to 80 ps after the launch clock and 84 links 40 to
+120 ps before it (the record of the fourth full pass). The hold repairs cover
+the former, and shift-mode hold passes at every corner on the fifth full pass
+(+8.2 ps at worst). No chain ends on the first stage of a synchronizer. Table 13 gives the chains of the
 one-lane placed database.
 
 .. table:: Table 13. Scan chains
@@ -754,8 +759,8 @@ scripts measure the rest.
 ======================
 
 Table 18 gives the runs made so far and their results. The routed figures
-come from the third full pass, a clean clone built with ``make signoff`` and
-judged by a whole sign-off run (the record of the third full pass in runs/).
+come from the fifth full pass, a clean clone built with ``make signoff`` and
+judged by a whole sign-off run (the record of the fifth full pass in runs/).
 
 .. table:: Table 18. Runs and results
 
@@ -773,23 +778,29 @@ judged by a whole sign-off run (the record of the third full pass in runs/).
                                                  netlists                reset, every unit gate clocked in reset
    Scan shift simulation                         Final database          16 chains, passed
    Placed timing, func at SS, ideal clocks       Placed database         +32.4 ps setup
-   Clock insertion delay                         Final database,         229 to 397 ps at SS (470 of 8,006 sinks over
-                                                 extracted               350), 144 to 286 ps at FF
-   Setup, both modes, SS, TT and FF              Final database,         +27.7 ps (func, SS) at worst
+   Clock insertion delay                         Final database,         189.8 to 301.4 ps at SS (none over 350),
+                                                 extracted               214.1 ps at FF at worst
+   Setup, both modes, SS, TT and FF              Final database,         +10.1 ps (func, SS) at worst
                                                  extracted
-   Hold, func, SS, TT and FF                     Final database,         +5.4 ps (FF) at worst
+   Hold, func, SS, TT and FF                     Final database,         +8.2 ps (FF) at worst
                                                  extracted
-   Hold, shift, SS, TT and FF                    Final database,         -21.8 ps (FF), from the scan inputs to the chain
-                                                 extracted               heads only
-   Slew, capacitance, clock slew                 Final database          Passed (clock slew 38.4 ps at TT at worst)
-   Power, sustained workload, TT                 Final database          42.70 mW, of which 19.63 mW in the macros
-   Static IR drop, TT                            Final database          1.60% on VDD, 2.58% on VSS
+   Hold, shift, SS, TT and FF                    Final database,         +8.2 ps (FF) at worst
+                                                 extracted
+   Slew, capacitance, clock slew                 Final database          Passed (clock slew 44.3 ps at TT at worst)
+   Power, sustained workload, TT                 Final database          41.94 mW, of which 19.62 mW in the macros
+   Static IR drop, TT                            Final database          1.53% on VDD, 2.61% on VSS
    Routing rules, DRC, LVS                       Final database, GDS     Passed
-   Idle over workload cell power                 Final database, TT      9.51% (2.194 over 23.067 mW)
-   Vt mix, utilization                           Final database          No SLVT; RVT 78.9%, LVT 21.1% by count; 61.93%
+   Idle over workload cell power                 Final database, TT      8.53% (1.904 over 22.311 mW)
+   Vt mix, utilization                           Final database          No SLVT; RVT 77.4%, LVT 22.6% by count; 60.63%
    ============================================  ======================  ==================================================
 
-After each detailed route, the routed repair stages take up every wire and
-route again on the same global routes, because the detailed router breaks
-its own wires when it reads them back from a saved database. The hold repair
-after the last route inserted 103 buffers on the third pass.
+After each detailed route, the parasitics are extracted in a session of
+their own, which saves no database, and the routed repair stages read them:
+a database saved after extraction reads back broken in the detailed router.
+Once a repair has changed anything, it takes up every wire and the router
+routes again on the same global routes; with the unchanged wires kept, the
+router stopped on pins without an access point (DRT-1231). After the last
+route, the route-fix stage runs the router's checker over the whole block and
+routes the signal nets at its markers again (313 nets on the fifth pass). The
+hold repair after the last route inserted 142 buffers on the fifth pass. The
+record of the fifth full pass (runs/) gives the figures.

@@ -158,3 +158,141 @@ edges. After the 313 signal nets at the markers were routed again, the check
 gave 441 markers, 338 of them on those tile edges, and none on ``_001440_`` or
 ``net6687``. Since the tile-edge markers come back after any route, further
 rounds would not converge, and the stage now runs one round.
+
+4 Clock insertion
+-----------------
+
+``make clock_insertion`` on the final database (extracted, rising edge, no
+derates)::
+
+    SS  clock      sinks      count      min     mean      max     skew  latest sink
+        core_clk   all         8006    189.8    255.5    301.4    111.5  u_flush.line_data[358]
+        core_clk   registers   7986    189.8    255.4    301.4    111.5  u_flush.line_data[358]
+        core_clk   macros        20    263.4    283.2    293.8     30.5  u_merge.g_bank[2].u_sram.u_macro/rclk
+        apb_pclk   all          237     99.0    101.8    105.3      6.4  u_apb_regs.cfg_stream_base1[13]
+    PASS  clock insertion: every sink within 350 ps at SS, worst 301.4 ps
+    PASS  clock insertion: every sink within 350 ps at FF, worst 214.1 ps
+
+By unit at SS, the latest sinks are the flush (301.4 ps), the packer
+(299.5 ps), the writer (297.0 ps) and the merge (293.8 ps, its macros); the
+lane's registers come earliest (216.2 to 247.3 ps).
+
+5 Sign-off
+----------
+
+``make signoff`` ran the whole ``signoff run -j 8 --record`` on this pass's
+databases with the views of the third pass still committed: SIGNOFF FAIL,
+27 groups passed and only ``rebuilt`` failed (1 of 4 items), since the
+Liberty models had changed. Routing passed (0 rule violations, 0 opens of
+69,085 signal nets, 0 shorts), and so did slack in both modes at every
+corner. With the views of this pass committed (commit 7d8d0e2), the whole
+run was made again on the same databases; its output is in section 8.
+
+6 Worst paths by mode and corner
+--------------------------------
+
+From sign-off's slack check (extracted, each corner in a session of its own):
+
+=====  ======  ==========  ==============================================================
+Mode   Corner  Slack (ps)  Worst path
+=====  ======  ==========  ==============================================================
+func   SS      +10.1       setup: u_writer.queue_read[0] to u_merge.g_bank[2].flush_forward
+func   TT      +216.3      setup: axi_wready to _100627__split_13/ENA (a gate clone's enable)
+func   FF      +290.7      setup: axi_wready to _100627__split_13/ENA
+func   SS      +28.3       hold: u_prim_in.entry[377] to u_walker.walk_c[49]
+func   TT      +18.0       hold: u_prim_in.entry[377] to u_walker.walk_c[49]
+func   FF      +8.2        hold: u_flush.line_data[177] to u_writer.w_skid_data[177]
+shift  SS      +947.9      setup: u_apb_regs.cfg_stream_lines[5] to u_flush.stream_lines[5]
+shift  TT      +1001.8     setup: the same path
+shift  FF      +1033.4     setup: the same path
+shift  SS      +12.5       hold: u_merge.g_bank[7].rmw_mask[32] to u_flush.line_data[504]/SI
+                           (a chain link)
+shift  TT      +12.3       hold: u_merge.g_bank[6].forward_data[24] to
+                           u_flush.line_data[398]/SI (a chain link)
+shift  FF      +8.2        hold: u_flush.line_data[177] to u_writer.w_skid_data[177]
+=====  ======  ==========  ==============================================================
+
+Outputs: setup +280.8 ps (func SS, ``axi_wdata[105]``), hold +41.5 ps (FF,
+``scan_out[11]``). Clocks: port skew of core_clk 40.5 ps at SS (limit
+55.6 ps), clock slew 44.3 ps at TT at worst (limit 60 ps, ``u_flush.line_data[151]``).
+Electrical: no pin over its limit; the worst slew is 295.3 ps at SS
+(``place3975/A``, limit 320 ps) and the worst load 18.1 fF at FF (limit
+23.04 fF).
+
+7 Targets
+---------
+
+``make targets`` on the final database (all five pass)::
+
+    scan_shift_sim: PASS (16 chains, 8219 flops, 1602 shift cycles)
+    four_state_sim: PASS (7 controls known over 400 cycles after reset, 4 unit gates open in reset)
+                    (synthesized and final netlists)
+    idle_power: PASS (idle 1.904 mW over workload 22.311 mW = 8.53%, limit 15%)
+    vt_mix: PASS (no SLVT, RVT 77.4% LVT 22.6% of 67746 cells by count, RVT 55.7% LVT 44.3% by area)
+    utilization: PASS (start 54.09%, target 54 +- 1%; end 60.63%; core 189.216 x 145.260 um)
+
+The final database holds 72,685 cells (utilization's count, taps
+included), 8,861 of them hold buffers.
+
+8 Whole sign-off
+----------------
+
+``signoff run signoff/vanikoro_bin.toml -j 8 --record`` on the same
+databases, with the views of commit 7d8d0e2 and an empty pending list
+(16 minutes; the notes and the lock line, which reads not applicable in a
+clone with no locked limits beside it, are left out)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      4 of 4 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  design       14 of 14 items passed, 91 s
+    PASS  crossings    6 of 6 items passed, 174 s
+    PASS  parasitics   3 of 3 items passed, 180 s
+    PASS  electrical   13 of 13 items passed, 181 s
+    PASS  slack        42 of 42 items passed, 186 s
+    PASS  corners      11 of 11 items passed, 189 s
+    PASS  macros       11 of 11 items passed, 275 s
+    PASS  lvs          7 of 7 items passed, 279 s
+    PASS  bench        15 of 15 items passed, 359 s
+    PASS  equiv        6 of 6 items passed, 558 s
+    PASS  coverage     3 of 3 items passed, 559 s
+    PASS  power        4 of 4 items passed, 615 s
+    PASS  routing      6 of 6 items passed, 645 s
+    PASS  ir           2 of 2 items passed, 737 s
+    PASS  constrained  19 of 19 items passed, 747 s
+    PASS  clocks       16 of 16 items passed, 747 s
+    PASS  exceptions   3 of 3 items passed, 747 s
+    PASS  sdc          21 of 21 items passed, 749 s
+    PASS  gatesim      22 of 22 items passed, 831 s
+    PASS  drc          3 of 3 items passed, 918 s
+    PASS  mutants      2 of 2 items passed, 944 s
+    PASS  rtl          7 of 7 items passed, 953 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vanikoro_bin: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+``signoff lock`` in the repository compared the locked limits: LOCK PASS.
+The figures are in runs/signoff.csv. Among sign-off's notes: the DRC deck
+ran on 64 of the die's 320 windows, and 39,973 markers in 15 rules that stock
+blocks break too were not judged; the equivalence check rests 16 of 27,519
+compare points on 20,000 random cycles rather than a proof; the LVS check
+traced metal and vias to the cells' pins and extracted no device, since the
+kit has no LVS deck.
+
+9 Open
+------
+
+- The scan chains are not ordered by clock branch and carry no lockup latch
+  (section 6 of the fourth pass's record gives the link skews).
+- The routed repairs route every wire again; keeping the unchanged wires
+  stopped on DRT-1231, and taking up those pins' nets was not tried
+  (section 1.2).
+- The whole-block check of the final database still shows 441 markers of
+  the router's checker, 338 of them on its tile edges; sign-off's routing
+  check finds none.

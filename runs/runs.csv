@@ -27,3 +27,9 @@ full_pass_3_eco,"LANES=1, 57270 cells","routed repair and detailed route on kept
 full_pass_3_final,"LANES=1, 57270 cells","hold repair, detailed route, fill, GDS, signoff",0.0277,0.000,-0.0218,0,0 (signoff drc),17022.2,full_pass_3.rst,103,72574
 tree_attempt_3,"LANES=1, 57270 cells","clock tree without the builder root buffers, long branches split; detailed route, extracted",-0.0001,-0.000,0.0035,0,0 (router),16595.0,full_pass_3.rst,8133,
 hold_repair_after_release,"LANES=1, 57270 cells","hold repair with the constraints read after the parasitics, on the release database; detailed route, finish, signoff slack",0.0320,0.000,-0.0001,,0 (router),17026.8,full_pass_3.rst,63,72637
+full_pass_4_final,"LANES=1, 57270 cells","upper tree rebuilt by place; routed repairs, hold repair, detailed route, fill, GDS, signoff",0.0100,0.000,-0.0021,0,1 (signoff routing),16663.8,full_pass_4.rst,8861,72685
+full_pass_5_cts,"LANES=1, 57270 cells","clock tree, repaired",0.0206,0.000,0.0039,,,16287.8,full_pass_5.rst,4169,
+full_pass_5_groute,"LANES=1, 57270 cells","global route, repaired",-0.0185,-0.095,-0.0098,0,,16377.9,full_pass_5.rst,804,
+full_pass_5_droute,"LANES=1, 57270 cells","detailed route, extracted in its own session",0.0043,0.000,-0.0699,,0 (router),,full_pass_5.rst,,
+full_pass_5_eco,"LANES=1, 57270 cells","routed repair, every wire routed again on kept guides, extracted",0.0133,0.000,-0.0073,,0 (router),,full_pass_5.rst,3746,
+full_pass_5_final,"LANES=1, 57270 cells","hold repair, detailed route, route fix (313 nets), fill, GDS, signoff",0.0101,0.000,0.0082,0,0 (signoff routing),16663.8,full_pass_5.rst,142,72685

@@ -11,7 +11,7 @@ cells only, at 900 MHz, with 12 SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed and filled final database of the third full pass
+The picture is the routed and filled final database of the fifth full pass
 (M1, M2 and M5 to M9 hidden): the four write-combining macros in the south
 centre as two facing pairs, the eight summary banks at the south-west and
 south-east corners, the coverage lane in the north, and the routes down the
@@ -22,11 +22,10 @@ is `runs/layout_placed.png`.
 
 The table gives each target of the specification against the figure
 measured, with the run behind it. The RTL is that of commit 0b6a5bb (frozen).
-The routed figures come from the third full pass (runs/full_pass_3.rst): a
-clean clone that built every stage with `make` (the flow of commit b3932ad)
+The routed figures come from the fifth full pass (runs/full_pass_5.rst): a
+clean clone that built every stage with `make` (the flow of commit 68bba38)
 and ran `make signoff`, followed by a whole `signoff run --record` on the same
-databases with the views and pending list of commit b64d79e
-(runs/signoff.csv).
+databases with the views of commit 7d8d0e2 (runs/signoff.csv).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -34,63 +33,60 @@ databases with the views and pending list of commit b64d79e
 | Cells (LANES nearest 50,000) | LANES 1 to 3 | 53,476 logic cells (57,270 in all) with LANES = 1 | synthesis; sizing in runs/lanes_sizing.rst |
 | Die area at the frozen outline | 30,449 to 30,451 um2 | 30,450.0 um2 (197.856 x 153.900 um) | `signoff` goals |
 | Starting utilization, aspect | 54%, 1.3:1 | 54.09%, 1.3026 (core 189.216 x 145.260 um) | floorplan stage, `make utilization` |
-| Setup, func and shift, SS, TT and FF, extracted | met | +27.7 ps (func, SS) at worst; shift +949 ps | `signoff` slack, runs/full_pass_3.rst |
-| Hold, func, SS, TT and FF, extracted | met | +5.4 ps (FF) at worst | `signoff` slack |
-| Hold, shift, SS, TT and FF, extracted | met | -21.8 ps (FF), -13.3 ps (TT), -0.8 ps (SS), scan inputs to the chain heads only (open) | `signoff` slack |
-| Clock insertion delay | 350 ps | 229 to 397 ps at SS, 470 of 8,006 sinks over (open); 144 to 286 ps at FF | `scripts/clock_insertion.tcl` on the final database |
-| Clock skew, core_clk | reported | 163 ps at SS (sign-off); 168 ps over all sinks at SS | `signoff` clocks, `scripts/clock_insertion.tcl` |
-| Clock slew at register pins | 60 ps at TT | 38.4 ps at worst | `signoff` clocks |
-| Electrical slew, capacitance, fanout | Liberty and SDC limits | pass | `signoff` electrical |
-| Routing rules, DRC, LVS | no error beyond a stock block's | pass: 0 rule violations, shorts and opens of 73,913 signal nets; no DRC marker beyond a stock block's | `signoff` routing, drc, lvs |
-| Static IR drop | 3% per rail | 1.60% VDD, 2.58% VSS | `signoff` ir |
-| Macro power in the power run | 19.6 mW | 19.63 mW (42.70 mW in all at TT, 5.32 mW of it in the clock network) | `signoff` power |
-| Idle over workload standard-cell power | 15% | 9.51% (2.194 mW idle, 23.067 mW workload, TT with sign-off's SPEF) | `make idle_power` |
+| Setup, func and shift, SS, TT and FF, extracted | met | +10.1 ps (func, SS) at worst; shift +947.9 ps | `signoff` slack, runs/full_pass_5.rst section 6 |
+| Hold, func, SS, TT and FF, extracted | met | +8.2 ps (FF) at worst | `signoff` slack |
+| Hold, shift, SS, TT and FF, extracted | met | +8.2 ps (FF) at worst; chain links +12.3 ps (TT) at worst | `signoff` slack |
+| Clock insertion delay | 350 ps | 189.8 to 301.4 ps at SS (none over); 214.1 ps at FF at worst | `scripts/clock_insertion.tcl` on the final database |
+| Clock skew, core_clk | reported | 107.2 ps at SS (sign-off); 111.5 ps over all sinks at SS | `signoff` clocks, `scripts/clock_insertion.tcl` |
+| Clock slew at register pins | 60 ps at TT | 44.3 ps at worst | `signoff` clocks |
+| Electrical slew, capacitance, fanout | Liberty and SDC limits | pass; worst slew 295.3 ps at SS against 320 | `signoff` electrical |
+| Routing rules, DRC, LVS | no error beyond a stock block's | pass: 0 rule violations, shorts and opens of 69,085 signal nets; no DRC marker beyond a stock block's | `signoff` routing, drc, lvs |
+| Static IR drop | 3% per rail | 1.53% VDD, 2.61% VSS | `signoff` ir |
+| Macro power in the power run | 19.6 mW | 19.62 mW (41.94 mW in all at TT, 4.85 mW of it in the clock network) | `signoff` power |
+| Idle over workload standard-cell power | 15% | 8.53% (1.904 mW idle, 22.311 mW workload, TT with sign-off's SPEF) | `make idle_power` |
 | Coverage, lines and branches | 90% | 99.8% and 99.4% | `signoff` coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20; the survivor proved equivalent | `signoff` mutants, `scripts/mutant_equiv.sh` (runs/mutants_survivors.rst) |
 | Equivalence, gate-level simulation | pass | pass | `signoff` equiv, gatesim |
-| SLVT instances | none | none; RVT 78.9%, LVT 21.1% of 72,574 cells by count (57.3% and 42.7% by area) | `make vt_mix` |
+| SLVT instances | none | none; RVT 77.4%, LVT 22.6% of 67,746 cells by count (55.7% and 44.3% by area) | `make vt_mix` |
 | Scan chains | 16, none across clocks | 16 (15 x 532-533 core flops, 235 APB flops); shift simulation passes on the final netlist (8,219 flops) | `make scan_shift_sim` |
 | No control output unknown after reset | none | none (synthesized and final netlists) | `make four_state_sim` |
-| Utilization at the end | reported | 61.93% (72,574 cells, 13,615 of them hold buffers) | `make utilization`, runs/full_pass_3.rst |
+| Utilization at the end | reported | 60.63% (72,685 cells, 8,861 of them hold buffers) | `make utilization`, runs/full_pass_5.rst |
 
 ## Status
 
-The design is not signed off. The whole `signoff run` on the third pass's
-final database ends SIGNOFF OPEN: every group passes except slack, whose only
-misses are the shift-mode hold of the scan inputs, and that item is in
-`signoff/pending`. Closed: the RTL at full size with LANES set by the sizing
-rule, the self-checking testbench, coverage and mutants, the specification,
-interface, integration and review documents, the constraints of both modes,
-synthesis, the floorplan, power grid, placement, scan stitching, the clock
-tree, global and detailed routing, the routed repair and the hold repair after
-the last route, fill and GDS, the hand-off views, and these sign-off groups on
-the routed database: setup in every mode and corner, func hold in every
-corner, clocks, electrical, routing, DRC, LVS, IR drop on both rails, power
-with the stated macro figures, equivalence, gate-level simulation, crossings,
-structure, grid, macros, placement, parasitics, corners, constraints,
-exceptions, SDC, goals and the rebuilt views. The five target scripts pass on
-the final database. The RTL is frozen at commit 0b6a5bb.
+The design is signed off. The whole `signoff run --record` on the fifth
+pass's final database ended SIGNOFF PASS (28 groups passed; lock, frozen,
+antenna, levels, faults and record not applicable, the lock because the
+clone has no locked limits beside it), runs/full_pass_5.rst section 8. Closed: the RTL at full size with LANES set by
+the sizing rule, the self-checking testbench, coverage and mutants, the
+specification, interface, integration and review documents, the constraints
+of both modes, synthesis, the floorplan, power grid, placement, scan
+stitching, the clock tree (insertion within 350 ps at SS and FF), global and
+detailed routing, the routed repair and the hold repair after the last route,
+the route-fix stage, fill and GDS, the hand-off views, and every sign-off
+group on the routed database. The five target scripts pass on the final
+database. The RTL is frozen at commit 0b6a5bb. `signoff/pending` is empty.
 
-Open (the first two are the rows of `signoff/pending`, with their figures):
+Open, and known weaknesses:
 
-- Shift-mode hold from the scan inputs to the chain heads: -21.8 ps at FF
-  (7 endpoints), -13.3 ps at TT and -0.8 ps at SS. The routed repairs read the
-  constraints before the parasitics, so the port delays counted from a later
-  reference register than sign-off's. Since the release, the repair stage
-  reads them after the extraction. Run as a scripted hold repair on the
-  release database, it left one scan input 0.09 ps short at FF and met SS and
-  TT (runs/full_pass_3.rst, section 8); the change has not yet run through a
-  whole `make signoff`.
-- Clock insertion reaches 397 ps at SS against 350, in the flush and the
-  packer. Three tree designs have missed it (runs/cts_tree_2.rst,
-  runs/full_pass_3.rst): the hand-built root with split gates (400 ps), wide
-  wires above the leaves (397 ps), and the tree builder's root buffers removed
-  with the long branch nets split (392 ps on the detailed route).
 - The scan chains are stitched by place, not by clock branch, and carry no
-  lockup latch; their links are repaired for hold instead.
-- The hold repair still takes 13,615 buffers over the stages: 6,201 at the
-  tree and 5,411 after the first detailed route, where extraction reads the
-  flush's branch 47 ps later than the tree stage does.
+  lockup latch. Of the 8,203 chain links, 1,123 join flops under different
+  unit roots; at SS 248 links are clocked 20 to 80 ps later at the capture
+  flop than at the launch flop and 84 links 40 to 120 ps earlier
+  (runs/full_pass_4.rst, section 6, on the same tree). The hold repair
+  covers the former with buffers, and shift hold passes at every corner.
+- The routed repairs still route every wire again (twice, 43 and 45 minutes
+  on the fifth pass). Their cause is found, since a database saved after
+  extraction reads back broken in the router, and extraction now runs in a
+  session of its own; but a route with the unchanged wires kept stopped on
+  pins without an access point (DRT-1231), and taking up those pins' nets too
+  was not tried (runs/full_pass_5.rst, section 1).
+- The hold repair takes 8,861 buffers over the stages (4,169 at the tree,
+  804 at global route, 3,746 after the first detailed route and 142 after
+  the second), against 13,615 on the third pass.
+- The router's checker, run over the whole block, still reports 441 markers
+  on the final database, 338 of them on the edges of its own check tiles;
+  sign-off's routing check, which leaves out such markers, finds none.
 - One mutant survives, the merge gate's clear term inverted.
   `scripts/mutant_equiv.sh` proves by k-induction that it changes no output of
   the merge unit (runs/mutants_survivors.rst). IDLE after a core reset and the
@@ -114,28 +110,18 @@ deliverables beside the views are the sign-off configuration
 (`signoff/vanikoro_bin.toml` with its locked limits) and the cell list of the
 kit that the flow uses (`flow/setup_kit.tcl`, which writes `build/kit/`).
 
-## Release 1.0
+## Releases
 
-The figures of this README are those of release 1.0. The one later change to
-the flow, the order in which the routed repair stage reads the constraints,
-is described under Status.
+Release 1.0 is the commit tagged `v1.0`, built by the third full pass
+(runs/full_pass_3.rst). Its whole `signoff run` ended SIGNOFF OPEN, with two
+rows in `signoff/pending`: the shift-mode hold of the scan inputs (-21.8 ps
+at FF) and the clock insertion delay (397.4 ps at SS against 350 ps).
 
-Release 1.0 is the commit tagged `v1.0`. Its flow is that of commit b3932ad,
-which the third full pass built from a clean clone with `make signoff`
-(runs/full_pass_3.rst); the release commit adds to it only the views that
-this pass built, its pending list, documents and records. The whole
-`signoff run` on that pass ended SIGNOFF OPEN, and `signoff run --release`
-on the same databases, recorded in runs/full_pass_3.rst, did not pass its
-bars, since an item is open.
-
-Signed off: nothing, as a whole; the block is not signed off. Every sign-off
-check passes on the release database except slack, and the five target
-scripts pass. Not signed off, each an open row of `signoff/pending`:
-
-| Pending row | Figure | Cause |
-|---|---|---|
-| `vanikoro_bin:slack:hold/shift/*` | -21.8 ps at FF, -13.3 ps at TT, -0.8 ps at SS (7 endpoints at FF) | scan inputs to the chain heads, timed in the routed repairs from a later reference register than sign-off's |
-| `clock_insertion` | 397.4 ps at SS against 350 ps (470 of 8,006 sinks over); 286.3 ps at FF | the flush and packer branch nets route far longer than the tree stage estimates; three tree designs missed it |
+Since then the clock tree's upper levels are rebuilt by place, the routed
+repairs take the scan inputs' hold with a margin, extraction runs in a
+session of its own, and a route-fix stage follows the last route (the
+fourth and fifth full passes, runs/full_pass_4.rst and runs/full_pass_5.rst).
+The figures of this README are those of the fifth pass. Its whole `signoff run` ended SIGNOFF PASS with an empty pending list.
 
 ## Building and testing
 
@@ -155,8 +141,8 @@ clock insertion delay, then runs the full `signoff run` and the project's own
 target scripts (`make targets`); `SIGNOFF_ARGS=--record` records the run in
 `runs/signoff.csv`. Each stage has its own make target (`make synth`,
 `make floorplan` to `make scan_stitch`, `make place_timing`, `make cts`,
-`make groute`, `make droute`, `make eco`, `make hold_eco`, `make finish`,
-`make gds`), saves a database under `build/`, and is redone only when the
+`make groute`, `make droute`, `make eco`, `make hold_eco`, `make route_fix`,
+`make finish`, `make gds`), saves a database under `build/`, and is redone only when the
 content of its inputs changes. OpenROAD runs are pinned to 8 threads.
 `make pictures` writes the two layout pictures in `runs/` from the stitched
 and the final database. `make handoff` builds the hand-off views from the
