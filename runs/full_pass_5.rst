@@ -280,7 +280,7 @@ clone with no locked limits beside it, are left out)::
 ``signoff lock`` in the repository compared the locked limits: LOCK PASS.
 The figures are in runs/signoff.csv. Among sign-off's notes: the DRC deck
 ran on 64 of the die's 320 windows, and 39,973 markers in 15 rules that stock
-blocks break too were not judged; the equivalence check rests 16 of 27,519
+blocks break too were not judged; the rtl check rests 16 of 27,519
 compare points on 20,000 random cycles rather than a proof; the LVS check
 traced metal and vias to the cells' pins and extracted no device, since the
 kit has no LVS deck.
