@@ -57,8 +57,9 @@ databases with the views of commit 7d8d0e2 (runs/signoff.csv).
 The design is signed off. The whole `signoff run --record` on the fifth
 pass's final database ended SIGNOFF PASS (28 groups passed; lock, frozen,
 antenna, levels, faults and record not applicable, the lock because the
-clone has no locked limits beside it), runs/full_pass_5.rst section 8. Closed: the RTL at full size with LANES set by
-the sizing rule, the self-checking testbench, coverage and mutants, the
+clone has no locked limits beside it; runs/full_pass_5.rst, section 8), and
+`signoff lock` in the repository passed. Closed: the RTL at full size with
+LANES set by the sizing rule, the self-checking testbench, coverage and mutants, the
 specification, interface, integration and review documents, the constraints
 of both modes, synthesis, the floorplan, power grid, placement, scan
 stitching, the clock tree (insertion within 350 ps at SS and FF), global and
@@ -76,8 +77,8 @@ Open, and known weaknesses:
   (runs/full_pass_4.rst, section 6, on the same tree). The hold repair
   covers the former with buffers, and shift hold passes at every corner.
 - The routed repairs still route every wire again (twice, 43 and 45 minutes
-  on the fifth pass). Their cause is found, since a database saved after
-  extraction reads back broken in the router, and extraction now runs in a
+  on the fifth pass). The cause of the router's break on read-back wires is
+  found (a database saved after extraction), and extraction now runs in a
   session of its own; but a route with the unchanged wires kept stopped on
   pins without an access point (DRT-1231), and taking up those pins' nets too
   was not tried (runs/full_pass_5.rst, section 1).
@@ -86,7 +87,7 @@ Open, and known weaknesses:
   the second), against 13,615 on the third pass.
 - The router's checker, run over the whole block, still reports 441 markers
   on the final database, 338 of them on the edges of its own check tiles;
-  sign-off's routing check, which leaves out such markers, finds none.
+  sign-off's routing check finds none.
 - One mutant survives, the merge gate's clear term inverted.
   `scripts/mutant_equiv.sh` proves by k-induction that it changes no output of
   the merge unit (runs/mutants_survivors.rst). IDLE after a core reset and the
@@ -121,7 +122,8 @@ Since then the clock tree's upper levels are rebuilt by place, the routed
 repairs take the scan inputs' hold with a margin, extraction runs in a
 session of its own, and a route-fix stage follows the last route (the
 fourth and fifth full passes, runs/full_pass_4.rst and runs/full_pass_5.rst).
-The figures of this README are those of the fifth pass. Its whole `signoff run` ended SIGNOFF PASS with an empty pending list.
+The figures of this README are those of the fifth pass. Its whole `signoff
+run` ended SIGNOFF PASS with an empty pending list.
 
 ## Building and testing
 
