@@ -278,6 +278,10 @@ clone with no locked limits beside it, are left out)::
     SIGNOFF PASS vanikoro_bin: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
 
 ``signoff lock`` in the repository compared the locked limits: LOCK PASS.
+``signoff run --release`` on the same databases, with the views and pending
+list of commit 2dfa933, ended::
+
+    SIGNOFF PASS vanikoro_bin: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 The figures are in runs/signoff.csv. Among sign-off's notes: the DRC deck
 ran on 64 of the die's 320 windows, and 39,973 markers in 15 rules that stock
 blocks break too were not judged; the rtl check rests 16 of 27,519

@@ -123,7 +123,11 @@ repairs take the scan inputs' hold with a margin, extraction runs in a
 session of its own, and a route-fix stage follows the last route (the
 fourth and fifth full passes, runs/full_pass_4.rst and runs/full_pass_5.rst).
 The figures of this README are those of the fifth pass. Its whole `signoff
-run` ended SIGNOFF PASS with an empty pending list.
+run` ended SIGNOFF PASS with an empty pending list, and `signoff run
+--release` on the same databases, with the views and pending list of commit
+2dfa933, passed its bars: SIGNOFF PASS, 29 groups passed (lock, frozen,
+antenna, levels and faults not applicable). `make test` on a clean clone of
+that commit with an empty HOME passed (9 steps, 0 failed).
 
 ## Building and testing
 
