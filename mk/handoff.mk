@@ -39,7 +39,7 @@ define handoff_run
 	echo "$(2) $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: handoff handoff_views handoff_lef_case
+.PHONY: handoff handoff_views handoff_lef_case handoff_pg_case
 
 # ------------------------------------------------------------------------------
 # All views
@@ -110,9 +110,23 @@ $(HANDOFF_MODEL_SDC): constraints/vanikoro_bin_func.sdc
 	grep -v '^set_driving_cell' $< > $@
 	if grep -n 'set_driving_cell' $@; then echo "a driving cell is left in $@"; rm -f $@; exit 1; fi
 
-$(HANDOFF_DIR)/lib/vanikoro_bin_%.lib: $(HANDOFF_SCRIPTS)/liberty.tcl $(HANDOFF_COMMON) $(HANDOFF_VIEWS) \
+$(HANDOFF_DIR)/lib/vanikoro_bin_%.lib: $(HANDOFF_SCRIPTS)/liberty.tcl $(HANDOFF_SCRIPTS)/pg_pins.tcl \
+                                       $(HANDOFF_COMMON) $(HANDOFF_VIEWS) \
                                        $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_MODEL_SDC)
 	$(call handoff_run,liberty,liberty_$*,HANDOFF_CORNER=$$(echo $* | tr a-z A-Z))
+
+# The supply pin step must fail on a model without a cell group. The input is
+# the committed SS model cut before its cell, without header and voltage maps.
+handoff_pg_case: $(HANDOFF_SCRIPTS)/pg_pins.tcl $(BUILD)/kit/kit.mk
+	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_LOGS)
+	awk '/^\/\*/ || /voltage_map/ { next } /^ +cell *\(/ { exit } { print } END { print "}" }' \
+	    views/vanikoro_bin_ss.lib > $(HANDOFF_DIR)/work/vanikoro_bin_no_cell.lib
+	if tclsh $(HANDOFF_SCRIPTS)/pg_pins.tcl $(BUILD)/kit/kit.tcl SS $(HANDOFF_DIR)/work/vanikoro_bin_no_cell.lib \
+	        > $(HANDOFF_LOGS)/pg_pins_case.log 2>&1; then \
+	    echo "pg_pins passed a model without a cell group"; exit 1; \
+	fi
+	grep '^pg_pins: .* has no cell group$$' $(HANDOFF_LOGS)/pg_pins_case.log
+	@echo "pg_pins fails on a model without a cell group as it should"
 
 # ------------------------------------------------------------------------------
 # Netlists and constraints

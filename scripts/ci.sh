@@ -56,5 +56,11 @@ step early signoff run $config --early build/pnr/8_scan_stitch.odb \
 step floorplan make check_floorplan
 step floorplan_bad_input make check_floorplan_case
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+step liberty_supply_pins_bad_input make handoff_pg_case
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
