@@ -62,5 +62,11 @@ step floorplan_bad_input make check_floorplan_case
 
 step liberty_supply_pins_bad_input make handoff_pg_case
 
+# ------------------------------------------------------------------------------
+# Hold census
+# ------------------------------------------------------------------------------
+
+step hold_census_bad_input make hold_census_case
+
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 # ==============================================================================
-# correlation_endpoints.tcl: setup endpoints under one parasitic source
+# correlation_endpoints.tcl: endpoint slack under one parasitic source
 # ==============================================================================
 
 source [file join [file dirname [info script]] .. flow pnr common.tcl]
@@ -9,9 +9,15 @@ set parasitics [env_or CORR_PARASITICS global_route]
 set output     [env_or CORR_OUTPUT ""]
 set reference  [env_or CORR_REFERENCE ""]
 set listed     [env_or CORR_LISTED 50]
+set check      [env_or CORR_CHECK setup]
+set corner     [env_or CORR_CORNER SS]
 
 if {$output eq ""} {
     puts stderr "Error: CORR_OUTPUT is not set"
+    exit 1
+}
+if {$check ni {setup hold}} {
+    puts stderr "Error: CORR_CHECK is $check, not setup or hold"
     exit 1
 }
 if {$parasitics ni {placement global_route extracted}} {
@@ -25,9 +31,10 @@ load_stage $stage
 # Corner and parasitics
 # ------------------------------------------------------------------------------
 
-read_corner_liberty SS
+read_corner_liberty $corner
 set ::clock_tree_built 1
 read_sdc $sdc_func
+if {$check eq "hold"} { time_scan_hold }
 source [file join $kit_platform setRC.tcl]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
@@ -54,7 +61,8 @@ switch $parasitics {
 # Slack, data arrival and the arrival at the startpoint's output (clock and
 # clock-to-output) in ps, worst path per endpoint
 set rows {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1] {
+foreach path_end [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
     set slack [get_property $path_end slack]
     if {![string is double -strict $slack] || abs($slack) > 1e6} { continue }
     set points   [get_property $path_end points]
@@ -64,7 +72,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -e
     lappend rows [list $endpoint $slack $arrival $launch [get_full_name [get_property $path_end startpoint]]]
 }
 if {![llength $rows]} {
-    puts stderr "Error: no constrained setup endpoint in $stage"
+    puts stderr "Error: no constrained $check endpoint in $stage"
     exit 1
 }
 
@@ -79,7 +87,7 @@ set rows $worst_first
 
 set channel [open $output w]
 set instances [llength [[ord::get_db_block] getInsts]]
-puts $channel "# $stage, $parasitics parasitics, func at SS, ps, instances $instances"
+puts $channel "# $stage, $parasitics parasitics, func $check at $corner, ps, instances $instances"
 foreach row $rows {
     puts $channel [join [list [lindex $row 0] {*}[lmap value [lrange $row 1 3] {format %.1f $value}] [lindex $row 4]] \t]
 }
@@ -123,7 +131,12 @@ foreach row $rows {
     set slack_diff   [expr {$slack - $slack_ref}]
     set launch_diff  [expr {$launch - $launch_ref}]
     set data_diff    [expr {($arrival - $launch) - ($arrival_ref - $launch_ref)}]
-    set capture_diff [expr {$slack_diff + $arrival - $arrival_ref}]
+    # Setup slack is required minus arrival, hold slack the reverse
+    if {$check eq "setup"} {
+        set capture_diff [expr {$slack_diff + $arrival - $arrival_ref}]
+    } else {
+        set capture_diff [expr {$arrival - $arrival_ref - $slack_diff}]
+    }
     lappend differences [list $endpoint $slack $slack_ref $slack_diff $launch_diff $capture_diff $data_diff $start]
 }
 if {[llength $differences] < 0.9 * [llength $rows]} {
