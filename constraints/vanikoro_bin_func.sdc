@@ -32,6 +32,11 @@ if {[llength $scan_flops]} {
     set_false_path -to [get_pins -of_objects $scan_flops -filter "name == SI"]
 }
 
+# The lockup latches (scan_lockup_*) on chain links between clock roots stay
+# timed as ordinary endpoints in this mode. Each stands beside its launch flop
+# on the same leaf net, and its output reaches only an SI pin, which the false
+# path above covers.
+
 # ------------------------------------------------------------------------------
 # Drivers, loads and derates
 # ------------------------------------------------------------------------------

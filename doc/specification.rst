@@ -570,10 +570,38 @@ packer's half-line slots or the input buffer's entries, is split into clones
 (``ICGx4_ASAP7_75t_L``), one for each group of at most 24 registers within
 30 um (width plus height), placed at the group's centre and driving it
 directly. The clones have the gate's clock, enable and test enable, so the
-logic is unchanged. Every macro clock pin is taken off before the tree and
-hung afterwards on a leaf buffer of its own, driven from the net that feeds
-the leaf of the nearest register of the same gated clock. The trials behind
-these choices are in the clock-tree record of the one-lane design (runs/).
+logic is unchanged. The trials behind these choices are in the clock-tree
+record of the one-lane design (runs/).
+
+Every macro clock pin is taken off before the tree and hung afterwards on a
+tap buffer of its own beside the pin (``macro_clock_buffer_N``), scheduled by
+pin group as Table 13 gives. An SRAM input needs 50 ps of hold at every
+corner, and the registers that write the macros are clocked before the leaf
+level, so a write clock that hangs on the leaf level costs buffers on every
+data bit (2,734 on the summary banks' write data alone in release 1.0.1, the
+hold census in runs/). A summary bank's read and write clocks have taps of
+their own, so that the write clock moves earlier while the read clock, whose
+read-address paths are the design's worst setup paths, stays where it was.
+
+.. table:: Table 13. Macro clock taps
+
+   ==========================  ==========================  ===========================================
+   Pin group                   Tap driven from             Reason
+   ==========================  ==========================  ===========================================
+   Summary bank ``rclk``       the net that feeds the      read-address setup (the worst setup paths)
+                               nearest register's leaf
+   Summary bank ``wclk``       a clone of the merge gate   write data, address and enable hold
+                               at the root, one for each
+                               side (``..._macro``)
+   Write-combining ``clk``     one level above the         write data hold; its address setup keeps
+                               nearest register's leaf     its margin at one level
+   ==========================  ==========================  ===========================================
+
+Hung on the merge gate's own net, the write taps' wires to the bank corners
+slowed the gate's output edge, and the whole merge tree came 37 ps later at
+FF at the tree stage, so the write clocks get a gate clone of their own. The
+scheduled arrivals and the worst setup and hold path of each pin group at SS
+and FF are reported with each run (runs/).
 
 After the tree is built, a register that the builder left on a branch net is
 moved to the nearest leaf buffer of that branch, and every clock net above the
@@ -591,30 +619,44 @@ the clock tree and of the fourth full pass (runs/) give the figures.
 ---------
 
 Every flip-flop except the four of the reset synchronizers is replaced by its
-SDFH scan version before placement, and the chains are stitched by location
-after placement. There are 16 chains, 15 in the core domain and one in the APB
-domain, so no chain crosses clocks and none needs a lockup latch. Within the
-core domain a chain can link registers on branches of different delay. Each
-link is timed for hold in the repairs after the tree, after global routing and
-after each detailed route, and the scan shift simulation shifts every chain on
-the final netlist. The chains are not ordered by clock branch and carry no
-lockup latch. On the fourth full pass's first detailed route, 1,123 of the
-8,203 links joined flip-flops under different unit roots; at SS, 248 links
-had their capture clock 20 to 80 ps after the launch clock and 84 links 40 to
-120 ps before it (the record of the fourth full pass). The hold repairs cover
-the former, and shift-mode hold passes at every corner on the fifth full pass
-(+8.2 ps at worst). No chain ends on the first stage of a synchronizer. Table 13 gives the chains of the
-one-lane placed database.
+SDFH scan version before placement, and the chains are stitched after
+placement. There are 16 chains, 15 in the core domain and one in the APB
+domain, so no chain crosses clocks. No chain ends on the first stage of a
+synchronizer.
 
-.. table:: Table 13. Scan chains
+The core chains follow the clock tree. Placement already knows the branch that
+the tree stage will give each flip-flop: the unit gate or root branch above it
+(the merge gate's east clone for the merge registers east of the core's
+middle, and the south branch for the free registers under the write-combining
+macros) and the register-level gate that drives it. The core flip-flops are
+taken root by root from west to east, within a root gate group by gate group,
+each time to the nearest group, and within a group from each flip-flop to the
+nearest one. The sequence is then cut into 15 chains of equal length. A link
+crosses roots only where one root's run meets the next one's, or where the
+tree stage, after legalization, puts a flip-flop near the south branch's edge
+on the other side of it.
 
-   ========  ==========  ====================
+Each link that still joins two roots gets a lockup latch at the tree stage
+(``scan_lockup_N``, ``DLLx1_ASAP7_75t_R``, open while its clock is low). The
+latch is clocked from the launch flip-flop's own leaf net and placed beside
+it, after the tree is built, so that no regrouping moves it. Data launched at
+a rising edge then holds at the capture flip-flop until the falling edge. A
+latch on the capture side would not help a link whose capture clock is the
+earlier one. In the functional mode the latch's D pin is an ordinary timing
+endpoint, and its output reaches only an SI pin, which that mode does not
+time. The tree stage lists the latches with their launch and capture roots in
+``build/pnr/scan_lockups.txt``, and the scan shift simulation on the final
+netlist shifts every chain through them. Every repair stage times the chain
+links for hold together with the functional paths. Table 14 gives the chains.
+
+.. table:: Table 14. Scan chains
+
+   ========  ==========  ==========================================
    Chains    Clock       Flip-flops per chain
-   ========  ==========  ====================
-   0         core_clk    533
-   1 to 14   core_clk    532
+   ========  ==========  ==========================================
+   0 to 14   core_clk    532, or 533 on four of them (7,984 in all)
    15        apb_pclk    235
-   ========  ==========  ====================
+   ========  ==========  ==========================================
 
 An SDFH flip-flop has only an inverted output (QN), which drives the scan input
 of the next flip-flop, so the data inverts at each flip-flop along a chain.
@@ -627,11 +669,11 @@ The outline is a rectangle at 1.3:1, wider than tall, with a starting
 utilization of 54%. The core area is the standard-cell area of the synthesized
 netlist plus the macro area (LEF outlines), divided by 0.54. The floorplan
 stage rounds the width to whole 0.432 um steps and the height to whole 0.54 um
-row pairs. Table 14 derives the outline from the one-lane synthesis, and the
+row pairs. Table 15 derives the outline from the one-lane synthesis, and the
 floorplan stage reports the same figures. The outline becomes fixed at RTL
 freeze.
 
-.. table:: Table 14. Outline
+.. table:: Table 15. Outline
 
    ============================================  ======================
    Item                                          Value
@@ -654,13 +696,13 @@ height (0.27 um), the followpin pitch (0.54 um) and the M4 track pitch
 (0.048 um). Rows, rails and macro pins then stay on their grids with a macro
 placed on the south edge of the core.
 
-Table 15 gives the pins by edge. North and south pins are on M5 and west pins
+Table 16 gives the pins by edge. North and south pins are on M5 and west pins
 on M4, both at a 48 nm pitch. The south pins are kept between the two summary
 groups and the west pins above the south-west group, so that no pin sits
 behind a macro. The ``scan_in`` and ``scan_out`` pins of each chain are placed
 side by side, in chain order.
 
-.. table:: Table 15. Pins by edge
+.. table:: Table 16. Pins by edge
 
    ======  ====================================================  =====  ==================  ==============
    Edge    Ports                                                 Pins   Span (um)           Tracks per pin
@@ -680,11 +722,11 @@ line reads run straight down to the W register at the south pins. The summary
 banks stand at the south-west (banks 0 to 3) and south-east (banks 4 to 7)
 corners, each corner a stack of two facing pairs. A write-combining channel is
 at least 14.688 um wide and a summary channel at least 10.8 um, and every macro
-has a 2.16 um halo. Table 16 gives the placement made by the macro stage of
+has a 2.16 um halo. Table 17 gives the placement made by the macro stage of
 the flow. The write-combining macros reach 88.32 um from the south edge of the
 die, and the lane fills the north half.
 
-.. table:: Table 16. Macro placement, lower-left corner in die coordinates
+.. table:: Table 17. Macro placement, lower-left corner in die coordinates
 
    ==========================================  ===========  ==================  ==========
    Macros                                      Orientation  x (um)              y (um)
@@ -736,10 +778,10 @@ the points into the sign-off configuration from the power-grid database.
 12 Targets
 ==========
 
-Table 17 lists the targets. Sign-off measures the first four, and the project's
+Table 18 lists the targets. Sign-off measures the first four, and the project's
 scripts measure the rest.
 
-.. table:: Table 17. Targets
+.. table:: Table 18. Targets
 
    =================================================  =============================  ============================================
    Target                                             Limit                          Measured on
@@ -758,11 +800,11 @@ scripts measure the rest.
 13 Verification status
 ======================
 
-Table 18 gives the runs made so far and their results. The routed figures
+Table 19 gives the runs made so far and their results. The routed figures
 come from the fifth full pass, a clean clone built with ``make signoff`` and
 judged by a whole sign-off run (the record of the fifth full pass in runs/).
 
-.. table:: Table 18. Runs and results
+.. table:: Table 19. Runs and results
 
    ============================================  ======================  ==================================================
    Run                                           Input                   Result

@@ -152,6 +152,24 @@ proc ports_matching {patterns} {
     return $names
 }
 
+# Chain links are hold paths in shift and reach every flop through the same
+# tree as in func, so the func constraints, which take the SI pins out of
+# timing, get them back for hold. One repair then mends the hold of both
+# modes.
+proc time_scan_hold {} {
+    set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
+    unset_path_exceptions -to $si_pins
+    set_false_path -setup -to $si_pins
+
+    set core_scan_in {}
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+        if {$chain != $::scan_chain_apb} { lappend core_scan_in [get_ports scan_in\[$chain\]] }
+    }
+    set_input_delay {*}[at_mean_arrival core_clk] -min -$::scan_in_hold_margin $core_scan_in
+    set_input_delay {*}[at_mean_arrival apb_pclk] -min -$::scan_in_hold_margin \
+        [get_ports scan_in\[$::scan_chain_apb\]]
+}
+
 # Instance names of some modules, read from the RTL
 proc rtl_instances {modules} {
     set names {}

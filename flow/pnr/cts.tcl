@@ -15,8 +15,7 @@ set db [ord::get_db]
 
 # Repair and reports work on the functional mode at both corners. With the
 # shift mode loaded beside it as a second mode, the port delays lose their
-# reference pin and inputs launch at the ideal clock edge. The scan links
-# are hold paths in this mode too.
+# reference pin and inputs launch at the ideal clock edge.
 define_corners slow fast
 foreach {corner kit_corner} {slow SS fast FF} {
     foreach lib $kit_libs($kit_corner) { read_liberty -corner $corner $lib }
@@ -567,43 +566,96 @@ proc distance {inst x y} {
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
-# Each macro gets a leaf buffer of its own at its clock pin, driven from the
-# net that feeds the leaf buffer of the nearest register on the same gated
-# clock. A macro clock pin loads 25 fF, as much as fifty flops, so it is never
-# hung on a register's leaf net directly.
-set hung 0
-dict for {name pins} $macro_clocks {
-    lassign [lindex $pins 0] first_iterm flops
-    set pin_box [$first_iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest [lindex [lsort -integer -index 1 [lmap flop $flops {list $flop [distance $flop $x $y]}]] 0 0]
-    set leaf_net [[$nearest findITerm CLK] getNet]
+# Each macro clock pin gets a tap buffer of its own beside it, so that a
+# summary bank's write clock can move without its read clock. A tap is driven
+# from the net that feeds the leaf buffer of the nearest register on the same
+# gated clock, or from a net some levels above it, which clocks the pin
+# earlier: the write pins want 50 ps of hold against data launched from
+# registers that the tree clocks before the macros. The banks hang one level
+# below their gate, so their write clocks get a clone of the gate of their
+# own ("gate"), beside it at the root: hung on the gate's own net, the taps'
+# wires to a bank corner slowed the gate's edge, and the whole merge tree came
+# 38 ps later at SS at global route. A macro clock pin loads 25 fF, as much as
+# fifty flops, so it is never hung on a register's leaf net.
+set macro_tap_levels [env_or CTS_MACRO_LEVELS {
+    fakeram_256x128/clk     1
+    fakeregfile_128x64/rclk 0
+    fakeregfile_128x64/wclk gate
+}]
 
-    set leaf_driver ""
-    foreach candidate [$leaf_net getITerms] {
-        if {[$candidate isOutputSignal]} { set leaf_driver [$candidate getInst] }
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
-    set feed_net $leaf_net
-    set master [$db findMaster [lindex $tree_buffers end]]
-    if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
-        set feed_net [[$leaf_driver findITerm A] getNet]
-        set master [$leaf_driver getMaster]
-    }
-
-    set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$hung"]
-    set macro_net [odb::dbNet_create $block "macro_clock_$hung"]
-    $macro_net setSigType CLOCK
-    [$buffer findITerm A] connect $feed_net
-    [$buffer findITerm Y] connect $macro_net
-    foreach pin $pins {
-        [lindex $pin 0] connect $macro_net
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts [format "%-48s on %-30s via %s" [string map {\\ ""} $name] [$feed_net getName] [$master getName]]
-    incr hung
+    return ""
 }
+
+set hung 0
+set channel [open [file join $reports_dir cts_macro_taps.rpt] w]
+puts $channel [format "%-52s %-34s %6s  %s" "macro clock pin" "feed net" levels "tap buffer"]
+dict for {name pins} $macro_clocks {
+    foreach pin $pins {
+        lassign $pin iterm flops
+        set pin_box [$iterm getBBox]
+        set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        set nearest [lindex [lsort -integer -index 1 [lmap flop $flops {list $flop [distance $flop $x $y]}]] 0 0]
+        set feed_net [[$nearest findITerm CLK] getNet]
+        set master [$db findMaster [lindex $tree_buffers end]]
+        set leaf_driver [driver_of $feed_net]
+        if {$leaf_driver ne "" && [string match BUF* [[$leaf_driver getMaster] getName]]} {
+            set feed_net [[$leaf_driver findITerm A] getNet]
+            set master [$leaf_driver getMaster]
+        }
+
+        set pin_group "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+        if {![dict exists $macro_tap_levels $pin_group]} {
+            puts stderr "Error: no tap level for macro clock pin group $pin_group"
+            exit 1
+        }
+        set limit [dict get $macro_tap_levels $pin_group]
+        set levels 0
+        while {$limit eq "gate" || $levels < $limit} {
+            set driver [driver_of $feed_net]
+            if {$driver eq "" || ![regexp {^(clktree|clkbuf)_} [$driver getName]]} { break }
+            set feed_net [[$driver findITerm A] getNet]
+            incr levels
+        }
+        if {$limit eq "gate"} {
+            set gate [driver_of $feed_net]
+            if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+                puts stderr "Error: no clock gate heads the tree of [bare_name [$iterm getInst]]"
+                exit 1
+            }
+            set clone_name "[$gate getName]_macro"
+            set clone [$block findInst $clone_name]
+            if {$clone eq "NULL"} {
+                set clone [odb::dbInst_create $block [$gate getMaster] $clone_name]
+                foreach gate_pin {CLK ENA SE} {
+                    [$clone findITerm $gate_pin] connect [[$gate findITerm $gate_pin] getNet]
+                }
+                [$clone findITerm GCLK] connect [new_clock_net "[$feed_net getName]_macro"]
+                $clone setLocation {*}[$gate getLocation]
+                $clone setPlacementStatus PLACED
+            }
+            set feed_net [[$clone findITerm GCLK] getNet]
+        }
+
+        set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$hung"]
+        set macro_net [odb::dbNet_create $block "macro_clock_$hung"]
+        $macro_net setSigType CLOCK
+        [$buffer findITerm A] connect $feed_net
+        [$buffer findITerm Y] connect $macro_net
+        $iterm connect $macro_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts $channel [format "%-52s %-34s %6d  %s %s" "[string map {\\ ""} $name]/[[$iterm getMTerm] getName]" \
+            [$feed_net getName] $levels [$buffer getName] [$master getName]]
+        incr hung
+    }
+}
+close $channel
+puts [exec cat [file join $reports_dir cts_macro_taps.rpt]]
 
 # ------------------------------------------------------------------------------
 # Registers off the branch nets
@@ -646,6 +698,70 @@ foreach net [$block getNets] {
 puts "Registers moved from branch nets to leaf buffers: $registers_moved"
 
 # ------------------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------------------
+
+# Unit gate or root branch buffer above a register
+proc clock_root {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst]; break }
+        }
+        if {$driver eq ""} { return port }
+        if {[[$driver getMaster] getName] eq "ICGx8DC_ASAP7_75t_L"
+                || [regexp {^clock_(free|south)$} [$driver getName]]} {
+            return [$driver getName]
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+    }
+    return unknown
+}
+
+# The chains are stitched branch by branch, and a link that still joins two
+# roots can see up to 80 ps of skew in shift. It gets a latch that is open
+# while the clock is low, clocked from the launch flop's own leaf net and
+# placed beside it, so that the data launched at a rising edge holds at the
+# capture flop until the falling edge. A latch on the capture side would not
+# help when the capture clock is the earlier one. The latches are added after
+# the tree, so no regrouping moves them to another leaf.
+set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
+set lockups {}
+foreach capture [$block getInsts] {
+    if {![string match SDFH* [[$capture getMaster] getName]]} { continue }
+    set link [[$capture findITerm SI] getNet]
+    set launch ""
+    foreach iterm [$link getITerms] {
+        if {[$iterm isOutputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+            set launch [$iterm getInst]
+        }
+    }
+    if {$launch eq ""} { continue }
+    set launch_root [clock_root $launch]
+    set capture_root [clock_root $capture]
+    if {$launch_root eq $capture_root} { continue }
+
+    set index [llength $lockups]
+    set latch [odb::dbInst_create $block $lockup_master "scan_lockup_$index"]
+    set latch_net [odb::dbNet_create $block "scan_lockup_net_$index"]
+    [$latch findITerm D] connect $link
+    [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
+    [$capture findITerm SI] disconnect
+    [$capture findITerm SI] connect $latch_net
+    [$latch findITerm Q] connect $latch_net
+    $latch setLocation {*}[$launch getLocation]
+    $latch setPlacementStatus PLACED
+    lappend lockups [list scan_lockup_$index [bare_name $launch] $launch_root [bare_name $capture] $capture_root]
+}
+set channel [open [file join $pnr_dir scan_lockups.txt] w]
+puts $channel "# latch launch launch_root capture capture_root"
+foreach lockup $lockups { puts $channel [join $lockup \t] }
+close $channel
+puts "Lockup latches on chain links between clock roots: [llength $lockups]"
+
+# ------------------------------------------------------------------------------
 # Wide clock wires above the leaves
 # ------------------------------------------------------------------------------
 
@@ -686,17 +802,14 @@ estimate_parasitics -placement
 # Port delays count from the mean clock arrival, which exists only now
 set ::clock_tree_built 1
 read_sdc $sdc_func
+time_scan_hold
 
 estimate_parasitics -placement
 report_clock_latency > [file join $reports_dir cts_latency_before_repair.rpt]
 
-# Hold is repaired with a few ps to spare, because flat sign-off timing reads
-# hold a few ps worse than the flow does. The SRAM data pins want 50 ps of
-# hold and every scan chain link is a hold path, so the repair needs more
-# buffers than the stock limit of a fifth of the instances allows.
-set hold_margin 5
-set hold_buffer_percent 40
-
+# The SRAM data pins want 50 ps of hold and every scan chain link is a hold
+# path, so the repair needs more buffers than the stock limit of a fifth of
+# the instances allows (hold_buffer_percent).
 # The scan enable is held at 0 in func, and the resizer passes over a constant
 # net, so it is freed for the electrical repair (as at placement). Its buffer
 # tree was built at placement, before the gate clones, which all hang on their

@@ -64,27 +64,7 @@ foreach corner {slow fast} {
 set ::clock_tree_built 1
 read_sdc $sdc_func
 
-# Scan chain links are hold paths in shift. The func constraints take the SI
-# pins out of timing; here they are timed for hold only, with the func clocks,
-# which reach every flop through the same tree as in shift, so the one repair
-# mends the hold of both modes.
-set si_pins [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "name == SI"]
-unset_path_exceptions -to $si_pins
-set_false_path -setup -to $si_pins
-
-# The scan inputs' port delays count from the register nearest the mean clock
-# arrival, which sign-off picks in its shift mode, one corner at a time, and
-# this session in func at SS and FF together. After a hold repair with the 10
-# ps margin one scan input still missed by 0.09 ps at FF in sign-off
-# (runs/full_pass_3.rst). Their earliest arrival is therefore taken 20 ps
-# earlier here, a repair margin only: the constraints themselves are
-# unchanged. Scan inputs 0 to 14 are timed on core_clk and 15 on apb_pclk, as
-# in the constraints.
-set scan_in_margin 20
-set core_scan_in {}
-for {set chain 0} {$chain < 15} {incr chain} { lappend core_scan_in [get_ports scan_in\[$chain\]] }
-set_input_delay {*}[at_mean_arrival core_clk] -min -$scan_in_margin $core_scan_in
-set_input_delay {*}[at_mean_arrival apb_pclk] -min -$scan_in_margin [get_ports {scan_in[15]}]
+time_scan_hold
 
 proc slack_table {title} {
     set lines [list $title [format "%-8s %10s %12s %10s %12s" corner "setup WNS" "setup TNS" "hold WNS" "hold TNS"]]
@@ -133,8 +113,6 @@ foreach net [$block getNets] {
 # The new cells' wires are estimated here and routed next, so the margins
 # cover them
 set eco_setup_margin 10
-set hold_margin      10
-set hold_buffer_percent 40
 set worst_hold [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
 
 global_route -start_incremental

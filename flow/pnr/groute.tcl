@@ -20,6 +20,7 @@ foreach {corner kit_corner} {slow SS fast FF} {
 
 set ::clock_tree_built 1
 read_sdc $sdc_func
+time_scan_hold
 
 source [file join $kit_platform setRC.tcl]
 set_dont_use $kit_dont_use
@@ -75,9 +76,6 @@ route_and_check "the first pass"
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
-
-set hold_margin 5
-set hold_buffer_percent 40
 
 estimate_parasitics -global_routing
 report_worst_slack -max > [file join $reports_dir groute_before_repair.rpt]

@@ -101,28 +101,137 @@ proc safe_end {order first_stages} {
     return [concat [lreplace $order $index $index] [list $last]]
 }
 
-# Core bands of equal length, bottom to top
-set core_points [lsort -integer -index 2 [lmap inst $core_flops {list $inst {*}[centre $inst]}]]
+# Clock branch of a flop as the tree stage will build it: the unit gate or
+# root branch above it, and the register-level gate that drives it, if any.
+# The tree stage clones the merge gate for the registers east of the core's
+# middle, and hangs the free branch's registers under the write-combining
+# macros on a south branch of their own.
+set core [$block getCoreArea]
+set core_middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set wcb_bottom [[[lindex [macros_of $macro_wcb] 0] getBBox] yMin]
+
+proc clock_branch {inst} {
+    set iterm [$inst findITerm CLK]
+    set register_gate none
+    set sink $inst
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]]} {
+            lassign [$sink getLocation] x y
+            return [list [expr {$y < $::wcb_bottom ? "free_south" : "free"}] $register_gate]
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst]; break }
+        }
+        set master [[$driver getMaster] getName]
+        if {$master eq "ICGx8DC_ASAP7_75t_L"} {
+            set root [bare_name $driver]
+            if {$root eq "u_merge_gate.u_icg" && [[$sink getBBox] xMin] > $::core_middle} {
+                append root _east
+            }
+            return [list $root $register_gate]
+        }
+        if {[string match ICG* $master] && $register_gate eq "none"} {
+            set register_gate [bare_name $driver]
+            set sink $driver
+        }
+        set iterm [$driver findITerm CLK]
+        if {$iterm eq "NULL"} { set iterm [$driver findITerm A] }
+    }
+    puts stderr "Error: no clock root found above [bare_name $inst]"
+    exit 1
+}
+
+# Nearest-neighbour walk through some flops from a point
+proc walk {flops x y} {
+    set points [lmap inst $flops {list $inst {*}[centre $inst]}]
+    set order {}
+    while {[llength $points]} {
+        set best 0
+        set best_distance 1e30
+        set index 0
+        foreach point $points {
+            set distance [expr {abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $index }
+            incr index
+        }
+        lassign [lindex $points $best] inst x y
+        lappend order $inst
+        set points [lreplace $points $best $best]
+    }
+    return $order
+}
+
+proc group_centre {flops} {
+    set xs [lmap inst $flops {lindex [centre $inst] 0}]
+    set ys [lmap inst $flops {lindex [centre $inst] 1}]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Chains 0 to 14 run through the core flops branch by branch: roots from west
+# to east, within a root its register-level gate groups in a walk from group
+# to nearest group, and within a group flop to nearest flop. A link then
+# crosses roots only where one root's run meets the next one's, and gets a
+# lockup latch at the tree stage.
+set branches {}
+foreach inst $core_flops {
+    lassign [clock_branch $inst] root register_gate
+    dict lappend branches $root $register_gate $inst
+}
+set roots {}
+dict for {root members} $branches {
+    set groups {}
+    foreach {register_gate inst} $members { dict lappend groups $register_gate $inst }
+    dict set branches $root $groups
+    lappend roots [list $root [lindex [group_centre [concat {*}[dict values $groups]]] 0]]
+}
+
+set sequence {}
+set x [$core xMin]
+set y [expr {([$core yMin] + [$core yMax]) / 2}]
+set group_count 0
+foreach entry [lsort -real -index 1 $roots] {
+    set groups [dict get $branches [lindex $entry 0]]
+    set pending [dict keys $groups]
+    while {[llength $pending]} {
+        set best ""
+        set best_distance 1e30
+        foreach register_gate $pending {
+            lassign [group_centre [dict get $groups $register_gate]] gx gy
+            set distance [expr {abs($gx - $x) + abs($gy - $y)}]
+            if {$distance < $best_distance} { set best_distance $distance; set best $register_gate }
+        }
+        set order [walk [dict get $groups $best] $x $y]
+        lappend sequence {*}$order
+        lassign [centre [lindex $order end]] x y
+        set pending [lsearch -all -inline -exact -not $pending $best]
+        incr group_count
+    }
+}
+puts "Core flops: [llength $sequence] on [llength $roots] clock roots in $group_count gate groups"
+
 set core_chains [expr {$scan_chains - 1}]
-set total [llength $core_points]
-set bands {}
+set total [llength $sequence]
+set runs {}
 set start 0
-for {set band 0} {$band < $core_chains} {incr band} {
-    set length [expr {$total / $core_chains + ($band < $total % $core_chains ? 1 : 0)}]
-    set members [lmap point [lrange $core_points $start [expr {$start + $length - 1}]] {lindex $point 0}]
-    lappend bands [safe_end [loop_order $members] $first_stages]
+for {set run 0} {$run < $core_chains} {incr run} {
+    set length [expr {$total / $core_chains + ($run < $total % $core_chains ? 1 : 0)}]
+    lappend runs [safe_end [lrange $sequence $start [expr {$start + $length - 1}]] $first_stages]
     incr start $length
 }
 
-# Chains 0 to 14 take the bands in the order of their scan_in pins
+# Chains 0 to 14 take the runs by the height of their first flop, in the
+# order of their scan_in pins
 set by_pin {}
 for {set chain 0} {$chain < $core_chains} {incr chain} {
     set pin_box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
     lappend by_pin [list $chain [$pin_box yMin]]
 }
+set runs [lmap run [lsort -integer -index 1 [lmap run $runs {list $run [lindex [centre [lindex $run 0]] 1]}]] {lindex $run 0}]
 set chain_order {}
-foreach entry [lsort -integer -index 1 $by_pin] band $bands {
-    dict set chain_order [lindex $entry 0] $band
+foreach entry [lsort -integer -index 1 $by_pin] run $runs {
+    dict set chain_order [lindex $entry 0] $run
 }
 dict set chain_order $scan_chain_apb [safe_end [loop_order $apb_flops] $first_stages]
 

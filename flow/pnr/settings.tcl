@@ -67,6 +67,18 @@ set port_buffer          BUFx4_ASAP7_75t_R
 set setup_margin         0.0
 
 # ------------------------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------------------------
+
+# Every repair stage times the same hold checks with the same margins: func
+# at SS and FF with the chain links and scan inputs included. The scan inputs
+# are taken earlier than their constraint, a repair margin only, because
+# sign-off picks their reference register one corner at a time.
+set hold_margin          10
+set scan_in_hold_margin  20
+set hold_buffer_percent  40
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
