@@ -125,10 +125,20 @@ utilization_case:
 # Layout pictures
 # ------------------------------------------------------------------------------
 
-# The README's pictures, written from the scan-stitched and the final database
+# The README's pictures, written from the scan-stitched and the final database.
+# Highlights and labels need the GUI. It writes a PPM, which is stored as a
+# 256-colour PNG to keep the file small.
+# $(1): placed or routed, $(2): database, $(3): picture name
+define layout_picture
+	rm -f $(BUILD)/pictures/$(3).ppm
+	PICTURE_KIND=$(1) PICTURE_DB=$(2) PICTURE_FILE=$(BUILD)/pictures/$(3).ppm QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -no_init -exit scripts/layout_picture.tcl > $(BUILD)/pictures/$(3).log 2>&1 \
+	    || { tail -n 20 $(BUILD)/pictures/$(3).log; exit 1; }
+	$(PYTHON_EXE) scripts/picture_palette.py $(BUILD)/pictures/$(3).ppm runs/$(3).png
+endef
+
 .PHONY: pictures
 pictures:
-	PICTURE_DB=$(BUILD)/pnr/8_scan_stitch.odb PICTURE_PNG=runs/layout_placed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/layout_picture.tcl > $(BUILD)/pictures.log 2>&1
-	PICTURE_DB=$(BUILD)/pnr/final.odb PICTURE_PNG=runs/layout_routed.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -exit scripts/layout_picture.tcl >> $(BUILD)/pictures.log 2>&1
+	mkdir -p $(BUILD)/pictures
+	$(call layout_picture,placed,$(BUILD)/pnr/8_scan_stitch.odb,layout_placed)
+	$(call layout_picture,routed,$(BUILD)/pnr/final.odb,layout_routed)
