@@ -41,6 +41,10 @@ fi
 # Chain table
 # ------------------------------------------------------------------------------
 
+# The chains run through every lockup latch of the netlist
+latches=$(grep -cE '^ *DLL[A-Za-z0-9]+_ASAP7_75t_[LR] scan_lockup_[0-9]+ ' "$netlist")
+echo "scan_shift_sim: $latches lockup latches in the netlist"
+
 if ! tclsh scripts/scan_shift_sim.tcl "$chains" "$work/scan_chains.svh" $case_file > "$work/table.log" 2>&1; then
     cat "$work/table.log"
     fail "chain file $chains"
