@@ -636,6 +636,14 @@ crosses roots only where one root's run meets the next one's, or where the
 tree stage, after legalization, puts a flip-flop near the south branch's edge
 on the other side of it.
 
+Within one root the leaf groups still differ by 20 to 50 ps at FF. Once the
+tree is built, the tree stage therefore orders each run of a chain under one
+root by the arrival of its leaf groups, from the latest to the earliest, and
+keeps the order of place within a group. A link then has its capture clock
+no later than its launch clock, apart from a group's own spread. The last
+flip-flop of each chain stays last. The tree stage writes the final order to
+``build/pnr/scan_chains.txt``, which the scan shift simulation reads.
+
 Each link that still joins two roots gets a lockup latch at the tree stage
 (``scan_lockup_N``, ``DLLx1_ASAP7_75t_R``, open while its clock is low). The
 latch is clocked from the launch flip-flop's own leaf net and placed beside

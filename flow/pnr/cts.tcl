@@ -698,7 +698,7 @@ foreach net [$block getNets] {
 puts "Registers moved from branch nets to leaf buffers: $registers_moved"
 
 # ------------------------------------------------------------------------------
-# Lockup latches
+# Chain order by clock arrival
 # ------------------------------------------------------------------------------
 
 # Unit gate or root branch buffer above a register
@@ -719,6 +719,133 @@ proc clock_root {inst} {
     }
     return unknown
 }
+
+# Within one root the leaf groups differ by 20 to 50 ps at FF, and a chain
+# that visits them in order of place took about 700 hold buffers on its links
+# at global route. Now that the tree exists, each run of a chain under one
+# root visits its leaf groups from the latest clock to the earliest, keeping
+# the order of place within a group, so that no link's capture clock is
+# later than its launch clock by more than a group's own spread. The last flop
+# of a chain stays last, so no chain ends on a synchronizer's first stage.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc is_scan_flop {inst} {
+    return [string match SDFH* [[$inst getMaster] getName]]
+}
+
+# SI pins and scan_out buffers reached from a net through buffers
+proc scan_successors {net} {
+    set found {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach iterm [$current getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[string match scan_out_buffer_* [$inst getName]]} {
+                lappend found $inst
+            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc leaf_arrival {inst} {
+    set driver [driver_of [[$inst findITerm CLK] getNet]]
+    set output [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]
+    set pin [get_pins -quiet "[$driver getName]/$output"]
+    if {$pin eq ""} {
+        puts stderr "Error: no clock pin [$driver getName]/$output"
+        exit 1
+    }
+    return [list [$driver getName] [get_property $pin arrival_max_rise]]
+}
+
+set reordered_chains 0
+set listing [open [file join $pnr_dir scan_chains.txt] w]
+puts $listing "# chain clock length scan_in scan_out, then one flop a line from scan_in"
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set in_net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
+    set out_buffer [$block findInst scan_out_buffer_$chain]
+    set order {}
+    set next [scan_successors $in_net]
+    while {[llength $next] == 1 && [lindex $next 0] ne $out_buffer} {
+        lappend order [lindex $next 0]
+        set next [scan_successors [[[lindex $next 0] findITerm QN] getNet]]
+    }
+    if {[llength $next] != 1} {
+        puts stderr "Error: chain $chain forks or ends after [llength $order] flops"
+        exit 1
+    }
+
+    if {$chain != $scan_chain_apb} {
+        set new_order {}
+        set run {}
+        foreach inst [concat [lrange $order 0 end-1] [list ""]] {
+            if {[llength $run] && ($inst eq "" || [clock_root $inst] ne [clock_root [lindex $run 0]])} {
+                set groups {}
+                foreach member $run {
+                    lassign [leaf_arrival $member] leaf arrival
+                    dict lappend groups $leaf $member
+                    dict set arrivals $leaf $arrival
+                }
+                set keys [lsort -real -decreasing -index 1 [lmap leaf [dict keys $groups] {
+                    list $leaf [dict get $arrivals $leaf]
+                }]]
+                foreach key $keys { lappend new_order {*}[dict get $groups [lindex $key 0]] }
+                set run {}
+            }
+            if {$inst ne ""} { lappend run $inst }
+        }
+        lappend new_order [lindex $order end]
+
+        if {$new_order ne $order} {
+            set previous $in_net
+            foreach inst $new_order {
+                [$inst findITerm SI] disconnect
+                [$inst findITerm SI] connect $previous
+                set previous [[$inst findITerm QN] getNet]
+            }
+            [$out_buffer findITerm A] disconnect
+            [$out_buffer findITerm A] connect $previous
+            set order $new_order
+            incr reordered_chains
+        }
+    }
+
+    set clock [expr {$chain == $scan_chain_apb ? "apb_pclk" : "core_clk"}]
+    puts $listing "chain $chain $clock [llength $order] scan_in\[$chain\] scan_out\[$chain\]"
+    foreach inst $order { puts $listing "  [bare_name $inst]" }
+}
+close $listing
+
+# Buffers that drove only scan links before the new order are left without
+# loads
+set removed_buffers 0
+set found 1
+while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [llength [$net getBTerms]]} { continue }
+        if {[llength [$net getITerms]] > 1} { continue }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed_buffers
+        set found 1
+    }
+}
+puts "Chains reordered by clock arrival: $reordered_chains; buffers left without loads removed: $removed_buffers"
+
+# ------------------------------------------------------------------------------
+# Lockup latches
+# ------------------------------------------------------------------------------
 
 # The chains are stitched branch by branch, and a link that still joins two
 # roots can see up to 80 ps of skew in shift. It gets a latch that is open
