@@ -279,3 +279,82 @@ Table 4 gives them with their outcome.
        count in that window.
      - Interface specification
      - settled
+
+5 Review of the release 1.1 plan
+================================
+
+The plan of release 1.1 (hold, skew and area recovery on the signed-off
+design) was reviewed against the requirements and the records of release
+1.0.1, and five faults were shown. Table 5 gives them with their fix and
+covering run. A status of open means that the covering run has not been made
+on a routed database; the release's closing run decides them.
+
+.. list-table:: Table 5. Findings of the review of the release 1.1 plan
+   :header-rows: 1
+   :widths: 4 30 7 30 22 7
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - Status
+   * - R1.1-1
+     - The tree and global-route repairs timed func hold with every SI pin
+       false-pathed and a 5 ps margin, and the routed repair was the first to
+       time the 8,203 chain links, with 10 ps and the scan inputs 20 ps
+       early. Its 3,746 buffers would return with exact parasitics.
+     - High
+     - Every repair stage times the same checks with one margin
+       (``time_scan_hold``, 10 ps, scan inputs 20 ps early). On 1.0.1's first
+       detailed route, 766 of the 773 endpoints below zero at FF were SI
+       pins, and the global-route estimate read hold 0.9 ps better than
+       extraction at the median.
+     - Hold-recovery record, section 1.1; hold buffers after the first
+       detailed route in the closing run
+     - open
+   * - R1.1-2
+     - The summary banks' read-address pins are on the worst setup paths and
+       their read and write clock pins shared one leaf buffer, so moving the
+       bank clock earlier for the write pins' hold takes that setup margin.
+     - High
+     - Each macro clock pin has a tap of its own; the write clocks hang on a
+       clone of the merge gate at the root, the read clocks stay at the leaf
+       feed. The census reports each pin group's worst setup and hold.
+     - Hold-recovery record, sections 2 and 3 (trial 5 at global route:
+       ``raddr_in`` +50.4 ps setup, ``wdata_in`` +496.4 ps)
+     - open
+   * - R1.1-3
+     - A fixed skew cap was ill-defined: the 111.5 ps spread is over all
+       register clock pins, and the lane to packer and merge offset may carry
+       setup paths.
+     - Medium
+     - No cap. The census tabulates worst setup and hold by unit pair with the
+       clock arrivals of the worst path, before the tree changes and on each
+       run; kept offsets are named with their paths.
+     - Hold census (``make hold_census``) on the closing run
+     - open
+   * - R1.1-4
+     - The chains were stitched on the placed database, before the leaf
+       buffers, gate clones and rebuilt upper tree exist, so they could not be
+       stitched by clock branch.
+     - High
+     - Stitched by unit gate and register-level gate, which placement knows,
+       then by place; the tree stage orders each run under one root by its
+       leaf groups' arrival. Links across roots: 1,123 in 1.0.1, 23 on trial
+       5's tree stage.
+     - Scan shift simulation on the final netlist; chain-link buffers in the
+       census (trial 5 at global route: 48, against 710 before the ordering)
+     - open
+   * - R1.1-5
+     - A lockup latch clocked from the capture branch is still open when data
+       launched on an earlier branch arrives, and with ``scan_en`` at 0 its
+       input is a new 900 MHz endpoint outside the false path to SI.
+     - High
+     - Each latch (``DLLx1``) is clocked from the launch flop's leaf net,
+       placed beside it after the tree is built; in func its D pin is timed as
+       an ordinary endpoint and its output reaches only SI.
+     - Shift-mode hold at FF on the final database; scan shift simulation
+       through every latch (passed on trial 5's tree-stage netlist, 23
+       latches)
+     - open

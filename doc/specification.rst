@@ -642,7 +642,7 @@ root by the arrival of its leaf groups, from the latest to the earliest, and
 keeps the order of place within a group. A link then has its capture clock
 no later than its launch clock, apart from a group's own spread. The last
 flip-flop of each chain stays last. The tree stage writes the final order to
-``build/pnr/scan_chains.txt``, which the scan shift simulation reads.
+``build/pnr/scan_chains_ordered.txt``, which the scan shift simulation reads.
 
 Each link that still joins two roots gets a lockup latch at the tree stage
 (``scan_lockup_N``, ``DLLx1_ASAP7_75t_R``, open while its clock is low). The

@@ -767,7 +767,7 @@ proc leaf_arrival {inst} {
 }
 
 set reordered_chains 0
-set listing [open [file join $pnr_dir scan_chains.txt] w]
+set listing [open [file join $pnr_dir scan_chains_ordered.txt] w]
 puts $listing "# chain clock length scan_in scan_out, then one flop a line from scan_in"
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set in_net [[[$block findInst scan_in_buffer_$chain] findITerm Y] getNet]
