@@ -76,6 +76,11 @@ parent applies its own drivers. The models carry setup and hold at each
 input, clock-to-output at each output and the insertion delay of both clocks as
 clock-tree-path arcs. ``scan_en`` has no arc, since the func mode holds it at
 0, so shift timing must be checked on the netlist with the shift constraints.
+The supply pins ``VDD`` and ``VSS`` are ``pg_pin`` groups (primary power and
+ground), with a ``voltage_map`` at the nominal voltage of the corner's kit
+Liberty files, and every signal pin names them as its related power and
+ground pins. ``flow/handoff/pg_pins.tcl`` adds them to the raw model, and
+``make handoff_pg_case`` shows it failing on a model without a cell group.
 The cell's ``area`` (16,716 um2) is not the outline area, which the abstract
 gives. Arcs through the SRAM macros rest on their typical-only
 views with a 10% derate, so they are estimates.

@@ -22,10 +22,12 @@ is `runs/layout_placed.png`.
 
 The table gives each target of the specification against the figure
 measured, with the run behind it. The RTL is that of commit 0b6a5bb (frozen).
-The routed figures come from the fifth full pass (runs/full_pass_5.rst): a
-clean clone that built every stage with `make` (the flow of commit 68bba38)
-and ran `make signoff`, followed by a whole `signoff run --record` on the same
-databases with the views of commit 7d8d0e2 (runs/signoff.csv).
+The routed figures are those of release 1.0.1 (commit c0eab9f), from the
+fifth full pass (runs/full_pass_5.rst): a clean clone that built every stage
+with `make` (the flow of commit 68bba38) and ran `make signoff`, followed by
+a whole `signoff run --record` on the same databases with the views of commit
+7d8d0e2 (runs/signoff.csv). The flow at the head of `main` is that of the
+release 1.1 work (section "Releases"), which has run to global route only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,7 +56,7 @@ databases with the views of commit 7d8d0e2 (runs/signoff.csv).
 
 ## Status
 
-The design is signed off. The whole `signoff run --record` on the fifth
+Release 1.0.1 is signed off. The whole `signoff run --record` on the fifth
 pass's final database ended SIGNOFF PASS (28 groups passed; lock, frozen,
 antenna, levels, faults and record not applicable, the lock because the
 clone has no locked limits beside it; runs/full_pass_5.rst, section 8), and
@@ -68,7 +70,32 @@ the route-fix stage, fill and GDS, the hand-off views, and every sign-off
 group on the routed database. The five target scripts pass on the final
 database. The RTL is frozen at commit 0b6a5bb. `signoff/pending` is empty.
 
-Open, and known weaknesses:
+Release 1.1 (hold, skew and area recovery) is in progress and not signed
+off. Its flow changes are committed and have run, on the same synthesis and
+placement, to global route only (runs/hold_recovery_1.rst, trial 5):
+
+- Every repair stage times the same hold checks, chain links and scan inputs
+  included, with one 10 ps margin.
+- Each macro clock pin has a tap of its own. The summary banks' write clocks
+  hang on a clone of the merge gate at the root, the write-combining clocks
+  one level above the leaf feed, and the banks' read clocks stay at the leaf
+  feed.
+- The scan chains are stitched by clock root and gate group, then by place.
+  The tree stage orders each run under one root by its leaf groups' clock
+  arrival and puts a lockup latch on each of the 23 links left between
+  roots. The scan shift simulation passes through them on the tree-stage
+  netlist.
+- `make hold_census` classes every hold buffer of the final database by
+  its endpoint. The Liberty models carry their supply pins as `pg_pin`
+  groups with a `voltage_map`.
+
+At global route this gives 1,772 hold buffers against 4,973 in 1.0.1, with
+setup at -28.3 ps at SS (-18.5 ps in 1.0.1) for the routed repair to take.
+Not yet run on it: detailed routing, the routed repairs, sign-off and the
+release run. The table of section "Releases" gives the release 1.1 targets
+against 1.0.1.
+
+Open in release 1.0.1, and known weaknesses:
 
 - The scan chains are stitched by place, not by clock branch, and carry no
   lockup latch. Of the 8,203 chain links, 1,123 join flops under different
@@ -76,6 +103,7 @@ Open, and known weaknesses:
   flop than at the launch flop and 84 links 40 to 120 ps earlier
   (runs/full_pass_4.rst, section 6, on the same tree). The hold repair
   covers the former with buffers, and shift hold passes at every corner.
+  Release 1.1 changes this.
 - The routed repairs still route every wire again (twice, 43 and 45 minutes
   on the fifth pass). The cause of the router's break on read-back wires is
   found (a database saved after extraction), and extraction now runs in a
@@ -101,7 +129,8 @@ Open, and known weaknesses:
 `make handoff` builds the views that chip integration takes, under
 `build/handoff/`, from the final database: the routed GDS, an abstract LEF with
 the M8 and M9 supply pins, Liberty timing models at SS, TT and FF (one session
-a corner), netlists with and without the physical cells, the SPEF of each
+a corner, the supply pins as `pg_pin` groups with a `voltage_map` at the
+corner's nominal voltage), netlists with and without the physical cells, the SPEF of each
 sign-off corner, and the constraints of both modes as committed and as
 written from the final database. The LEF and the three Liberty models are
 committed under `views/`, and sign-off's rebuilt check holds them equal to a
@@ -113,21 +142,34 @@ kit that the flow uses (`flow/setup_kit.tcl`, which writes `build/kit/`).
 
 ## Releases
 
-Release 1.0 is the commit tagged `v1.0`, built by the third full pass
-(runs/full_pass_3.rst). Its whole `signoff run` ended SIGNOFF OPEN, with two
-rows in `signoff/pending`: the shift-mode hold of the scan inputs (-21.8 ps
-at FF) and the clock insertion delay (397.4 ps at SS against 350 ps).
+The repository holds no tag, so each release is named by its commit. Table
+rows give the verdict of the whole `signoff run` on the release's databases.
 
-Since then the clock tree's upper levels are rebuilt by place, the routed
-repairs take the scan inputs' hold with a margin, extraction runs in a
-session of its own, and a route-fix stage follows the last route (the
-fourth and fifth full passes, runs/full_pass_4.rst and runs/full_pass_5.rst).
-The figures of this README are those of the fifth pass. Its whole `signoff
-run` ended SIGNOFF PASS with an empty pending list, and `signoff run
---release` on the same databases, with the views and pending list of commit
-2dfa933, passed its bars: SIGNOFF PASS, 29 groups passed (lock, frozen,
-antenna, levels and faults not applicable). `make test` on a clean clone of
-that commit with an empty HOME passed (9 steps, 0 failed).
+| Release | Commit | Whole sign-off | Run record |
+|---|---|---|---|
+| 1.0 | bab594b | SIGNOFF OPEN, two pending rows: shift-mode hold of the scan inputs (-21.8 ps at FF) and clock insertion (397.4 ps at SS against 350 ps) | runs/full_pass_3.rst |
+| 1.0.1 | c0eab9f | SIGNOFF PASS, empty pending list; closure only, no function changed; `signoff run --release` also SIGNOFF PASS | runs/full_pass_5.rst |
+| 1.1 | not yet | not yet run | runs/hold_recovery_1.rst (trials to global route) |
+
+Release 1.0.1 rebuilt the clock tree's upper levels by place, took the scan
+inputs' hold with a margin in the routed repairs, moved extraction to a
+session of its own and added a route-fix stage after the last route (the
+fourth and fifth full passes). `make test` on a clean clone of commit
+2dfa933 with an empty HOME passed (9 steps, 0 failed).
+
+Release 1.1 recovers the area and power that 1.0.1's hold repair costs,
+without losing anything that 1.0.1 closed. Its targets, against 1.0.1:
+
+| Figure | 1.0.1 | Release 1.1 target | Release 1.1 measured |
+|---|---|---|---|
+| Hold buffers over all stages | 8,861 | at most 3,000, each class explained | open; 1,772 at global route (trial 5) |
+| Hold buffers after the first detailed route | 3,746 | at most 500 | open |
+| Register arrival spread at SS; per unit pair | 111.5 ps | reported, every kept offset named | open; unit pairs at global route in runs/hold_recovery_1.rst |
+| Clock insertion, SS and FF | 301.4 / 214.1 ps | at most 350 ps | open |
+| Final cells; standard-cell area | 72,685; 16,663.8 um2 | lower, reported | open; 16,149.1 um2 at global route (16,377.9 in 1.0.1) |
+| Total power at TT; idle over workload | 41.94 mW; 8.53% | lower; at most 15% | open |
+| Setup, func SS | +10.1 ps | met in every mode and corner | open; -28.3 ps at global route |
+| Verdict | SIGNOFF PASS | SIGNOFF PASS, empty pending list, `make targets` pass | open |
 
 ## Building and testing
 
@@ -141,6 +183,8 @@ The test command is `make test`, which `.ci/run` calls. It runs, in order:
 | placed checks | `flow/pnr/check_placed.tcl` in both modes, and its failing case |
 | early | `signoff run --early` on the stitched database |
 | floorplan | `scripts/check_floorplan.tcl`, and its failing case |
+| hand-off views | the Liberty supply-pin step's failing case (`make handoff_pg_case`) |
+| hold census | the census script's failing cases (`make hold_census_case`) |
 
 `make signoff` rebuilds everything from a clean checkout to GDS, measures the
 clock insertion delay, then runs the full `signoff run` and the project's own
@@ -151,7 +195,10 @@ target scripts (`make targets`); `SIGNOFF_ARGS=--record` records the run in
 `make finish`, `make gds`), saves a database under `build/`, and is redone only when the
 content of its inputs changes. OpenROAD runs are pinned to 8 threads.
 `make pictures` writes the two layout pictures in `runs/` from the stitched
-and the final database. `make handoff` builds the hand-off views from the
+and the final database: the placed cells coloured by unit, and the routed
+layout with the clock tree's upper levels and the lockup latches marked.
+`make hold_census` classes the final database's hold buffers by endpoint and
+stage (`build/census/census.rst`). `make handoff` builds the hand-off views from the
 final database (section "Hand-off views").
 
 The project needs these tools, as installed on the build machine:
