@@ -83,7 +83,7 @@ global route, at 8 threads. Table 2 gives the results.
           chains by clock branch, 23 lockup latches;
           macro taps (write-combining one level up,
           bank write clocks on the merge gate's net)
-   2      leaf drivers of input-capture registers fed   426         stopped     -239.1      -68.6       16,420.1
+   2      leaf drivers of input-capture registers fed   5,838       stopped     -239.1      -68.6       16,420.1
           two levels higher                                                     (tree)      (tree)      (tree)
    3      bank write clocks one level below the gate    4,904       stopped     +4.9        +8.1        16,351.7
           instead of on its net                                                 (tree)      (tree)      (tree)
@@ -94,8 +94,10 @@ global route, at 8 threads. Table 2 gives the results.
    =====  ============================================  ==========  ==========  ==========  ==========  ==========
 
 Buffer counts are the database's hold buffers (``hold`` names), which the
-census lists. In trial 1 the resizer's log line gave 1,580 at the tree stage
-against 2,119 in the database; in the other runs the two agree.
+census lists, except for trial 3, whose database was not kept (the resizer's
+log line). The log line can fall short of the database: in trial 1 it gave
+1,580 at the tree stage against 2,119 in the database, and in trial 2 426
+against 5,838; in the other runs the two agree.
 
 Trial 1 took the SRAM classes from 3,865 buffers to 198. Its worst setup
 path at global route, from ``u_flush.beat_count[0]`` to
@@ -107,8 +109,9 @@ the bank corner slowed the gate's edge, and the whole merge tree came about
 
 Trial 2 tried to clock the primitive buffer's entries earlier. Fed two levels
 higher, a gate clone of the entries hung at the far end of the free branch's
-net, with a clock-to-GCLK delay of 276 ps at FF, and the setup and hold of
-the entries broke. The change was taken out.
+net, with a clock-to-GCLK delay of 276 ps at FF: the setup and hold of the
+entries broke, and the hold repair stopped at -68.6 ps after 5,838 buffers.
+The change was taken out.
 
 Trial 3 hung the write taps on the tree's first level below the gate, but the
 banks' leaf feed already is that level, so nothing moved.

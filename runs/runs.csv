@@ -35,7 +35,7 @@ full_pass_5_eco,"LANES=1, 57270 cells","routed repair, every wire routed again o
 full_pass_5_final,"LANES=1, 57270 cells","hold repair, detailed route, route fix (313 nets), fill, GDS, signoff",0.0101,0.000,0.0082,0,0 (signoff routing),16663.8,full_pass_5.rst,142,72685
 release_1_0_1_rebuild_groute,"LANES=1, 57270 cells, commit c0eab9f from a clean clone","global route, estimate",-0.0185,-0.095,-0.0098,0,,16377.9,hold_recovery_1.rst,4973,
 hold_trial_1_groute,"LANES=1, 57270 cells, one hold check, chains by clock branch, macro taps","global route, estimate",-0.0319,-0.088,0.0003,0,,16174.7,hold_recovery_1.rst,2314,
-hold_trial_2_cts,"trial 1 with input-capture leaf drivers fed two levels higher","clock tree, estimate (stopped)",-0.2391,-12.241,-0.0686,,,16420.1,hold_recovery_1.rst,426,
+hold_trial_2_cts,"trial 1 with input-capture leaf drivers fed two levels higher","clock tree, estimate (stopped)",-0.2391,-12.241,-0.0686,,,16420.1,hold_recovery_1.rst,5838,
 hold_trial_3_cts,"trial 1 with bank write taps one level below the gate","clock tree, estimate (stopped)",0.0049,0.000,0.0081,,,16351.7,hold_recovery_1.rst,4904,
 hold_trial_4_groute,"trial 1 with bank write taps on a merge gate clone","global route, estimate",-0.0217,-0.037,-0.0032,0,,16184.7,hold_recovery_1.rst,2450,
 hold_trial_5_groute,"trial 4 with chain runs ordered by leaf-group arrival","global route, estimate",-0.0283,-0.439,0.0005,0,,16149.1,hold_recovery_1.rst,1772,
