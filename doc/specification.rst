@@ -854,3 +854,8 @@ route, the route-fix stage runs the router's checker over the whole block and
 routes the signal nets at its markers again (313 nets on the fifth pass). The
 hold repair after the last route inserted 142 buffers on the fifth pass. The
 record of the fifth full pass (runs/) gives the figures.
+
+The figures of Table 19 are those of release 1.0.1. The macro clock taps of
+Table 13 and the chain order and lockup latches of section 10.4 belong to
+release 1.1, whose flow has run to global route only (the hold-recovery
+record in runs/).
