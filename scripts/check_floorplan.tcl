@@ -51,6 +51,7 @@ set known {
     pin_layer_horizontal pin_layer_vertical pins_north pins_south pins_west pins_east
     macro_wcb macro_summary macro_wcb_wrapper macro_halo wcb_band channel_wcb channel_summary macro_grid_x macro_grid_y
     tap_cell tap_distance place_density place_timing_driven port_buffer setup_margin
+    hold_margin scan_in_hold_margin hold_buffer_percent
     scan_chains scan_chain_apb sync_modules sync_first_register
     signal_layers clock_layers supply_top_layer
 }
@@ -352,27 +353,24 @@ proc is_scan_flop {inst} {
     return [string match SDF* [[$inst getMaster] getName]]
 }
 
-# Follows a net through one buffer at most, to the next SI pin or the port
+# Follows a net through buffers to the next SI pin or the port. Chains that
+# run from the west-edge ports to flops far inside the core get repeaters.
 proc next_link {net port_name} {
     set scan_inputs {}
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI" && [is_scan_flop [$iterm getInst]]} {
-            lappend scan_inputs [$iterm getInst]
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending current]
+        foreach bterm [$current getBTerms] {
+            if {[bare_name $bterm] eq $port_name} { return [list port {}] }
         }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[bare_name $bterm] eq $port_name} { return [list port {}] }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
-            set output [[$inst findITerm Y] getNet]
-            if {$output eq "NULL"} { continue }
-            foreach bterm [$output getBTerms] {
-                if {[bare_name $bterm] eq $port_name} { return [list port {}] }
-            }
-            foreach load [$output getITerms] {
-                if {[[$load getMTerm] getName] eq "SI"} { lappend scan_inputs [$load getInst] }
+        foreach iterm [$current getITerms] {
+            set inst [$iterm getInst]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [is_scan_flop $inst]} {
+                lappend scan_inputs $inst
+            } elseif {$pin eq "A" && [string match BUF* [[$inst getMaster] getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} { lappend pending $output }
             }
         }
     }
