@@ -578,7 +578,7 @@ tap buffer of its own beside the pin (``macro_clock_buffer_N``), scheduled by
 pin group as Table 13 gives. An SRAM input needs 50 ps of hold at every
 corner, and the registers that write the macros are clocked before the leaf
 level, so a write clock that hangs on the leaf level costs buffers on every
-data bit (2,734 on the summary banks' write data alone in release 1.0.1, the
+data bit (2,940 on the summary banks' write data alone in release 1.0.1, the
 hold census in runs/). A summary bank's read and write clocks have taps of
 their own, so that the write clock moves earlier while the read clock, whose
 read-address paths are the design's worst setup paths, stays where it was.

@@ -39,3 +39,4 @@ hold_trial_2_cts,"trial 1 with input-capture leaf drivers fed two levels higher"
 hold_trial_3_cts,"trial 1 with bank write taps one level below the gate","clock tree, estimate (stopped)",0.0049,0.000,0.0081,,,16351.7,hold_recovery_1.rst,4904,
 hold_trial_4_groute,"trial 1 with bank write taps on a merge gate clone","global route, estimate",-0.0217,-0.037,-0.0032,0,,16184.7,hold_recovery_1.rst,2450,
 hold_trial_5_groute,"trial 4 with chain runs ordered by leaf-group arrival","global route, estimate",-0.0283,-0.439,0.0005,0,,16149.1,hold_recovery_1.rst,1772,
+release_1_0_1_rebuild_final,"LANES=1, 57270 cells, commit c0eab9f from a clean clone","make signoff to its end, signoff run --record",0.0101,0.000,0.0082,0,0 (signoff routing),16663.8,hold_census_1.rst,8866,72685

@@ -11,12 +11,15 @@ cells only, at 900 MHz, with 12 SRAM macros.
 
 ![Routed layout](runs/layout_routed.png)
 
-The picture is the routed and filled final database of the fifth full pass
-(M1, M2 and M5 to M9 hidden): the four write-combining macros in the south
-centre as two facing pairs, the eight summary banks at the south-west and
-south-east corners, the coverage lane in the north, and the routes down the
-channels to the W register in the band under the macros. The placed database
-is `runs/layout_placed.png`.
+The picture is the routed and filled final database of release 1.0.1, as
+rebuilt from a clean clone of commit c0eab9f (runs/hold_census_1.rst),
+written by `make pictures` with M1, M2 and M5 to M9 hidden. It marks the
+clock tree's upper levels (root buffers, unit gates, the rebuilt tree buffers
+and the macro clock buffers) and the nets they drive; 1.0.1 has no lockup
+latch. The four write-combining macros stand in the south centre as two
+facing pairs and the eight summary banks at the south-west and south-east
+corners. The placed database, with its cells coloured by unit, is
+`runs/layout_placed.png`.
 
 ## Targets and results
 
@@ -151,7 +154,10 @@ rows give the verdict of the whole `signoff run` on the release's databases.
 | 1.0.1 | c0eab9f | SIGNOFF PASS, empty pending list; closure only, no function changed; `signoff run --release` also SIGNOFF PASS | runs/full_pass_5.rst |
 | 1.1 | not yet | not yet run | runs/hold_recovery_1.rst (trials to global route) |
 
-Release 1.0.1 rebuilt the clock tree's upper levels by place, took the scan
+A clean clone of commit c0eab9f, built with one `make signoff`, repeated
+1.0.1 figure for figure and ended SIGNOFF PASS (runs/hold_census_1.rst,
+which also gives the census of its hold buffers). Release 1.0.1 rebuilt the
+clock tree's upper levels by place, took the scan
 inputs' hold with a margin in the routed repairs, moved extraction to a
 session of its own and added a route-fix stage after the last route (the
 fourth and fifth full passes). `make test` on a clean clone of commit
@@ -162,7 +168,7 @@ without losing anything that 1.0.1 closed. Its targets, against 1.0.1:
 
 | Figure | 1.0.1 | Release 1.1 target | Release 1.1 measured |
 |---|---|---|---|
-| Hold buffers over all stages | 8,861 | at most 3,000, each class explained | open; 1,772 at global route (trial 5) |
+| Hold buffers over all stages | 8,861 (8,866 in the final database, runs/hold_census_1.rst) | at most 3,000, each class explained | open; 1,772 at global route (trial 5) |
 | Hold buffers after the first detailed route | 3,746 | at most 500 | open |
 | Register arrival spread at SS; per unit pair | 111.5 ps | reported, every kept offset named | open; unit pairs at global route in runs/hold_recovery_1.rst |
 | Clock insertion, SS and FF | 301.4 / 214.1 ps | at most 350 ps | open |
