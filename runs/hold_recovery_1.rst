@@ -157,14 +157,39 @@ The flush launches late on the free branch (298 ps at SS) into the merge
 or to balance in the next step. The banks' write pins keep almost 500 ps of
 setup with their earlier write clock.
 
-4 Open after these trials
+4 Trial 5 through the routed repair
+-----------------------------------
+
+Trial 5's global-route database was routed (``make build/pnr/12_eco.odb``,
+8 threads) after the rebuild of section 1 had finished, so that the two
+detailed routes did not share the memory::
+
+    11_droute 2872 s: router violations 0, unrouted nets 0
+    Routed (11_droute), before repair
+    corner    setup WNS    setup TNS   hold WNS     hold TNS
+    slow        -0.0053       -0.011     0.0165        0.000
+    fast         0.2696        0.000    -0.0061       -0.023
+    repair: 221 new cells, 243 new, resized or moved; 490 nets with new pins
+    [INFO RSZ-0038] Inserted 34 buffers in 34 nets.
+    [INFO RSZ-0032] Inserted 187 hold buffers.
+
+The routed repair added 187 hold buffers, against 3,746 in 1.0.1, and the
+database then held 1,959. On the extraction of the first detailed route, 18
+endpoints missed hold at FF and 237 were below the 10 ps margin: 204 data
+pins, 18 SI pins and 15 SRAM pins. The global-route estimate read hold 0.9
+ps better than extraction at the median, as in 1.0.1; 452 endpoints read
+over 10 ps better and 3 over 50 ps (``scan_out`` ports with over 100 ps to
+spare). Setup came to -5.3 ps at SS on the extraction, from -28.3 ps at
+global route.
+
+5 Open after these trials
 -------------------------
 
 - The input-port class (about 1,000 buffers) is unchanged. It follows from
   the input hold budget against the tree's mean arrival and from the entries'
   place on the free branch; trial 2's way of moving them failed.
-- Setup at global route is 10 ps worse than 1.0.1's (-28.3 against
-  -18.5 ps at SS); the routed repair is left to take it.
-- The routed stages of the trial-5 flow have not been run here: the hold
-  buffers after the first detailed route, and the setup and hold after
-  extraction, are not known yet.
+- Setup on the first detailed route's extraction is -5.3 ps at SS, where
+  1.0.1 had +4.3 ps; the routed repair's setup pass is to take it, and its
+  result is known only after the next route.
+- The stages after the routed repair, sign-off and the release run have not
+  been run on the trial-5 flow.

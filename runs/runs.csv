@@ -40,3 +40,5 @@ hold_trial_3_cts,"trial 1 with bank write taps one level below the gate","clock 
 hold_trial_4_groute,"trial 1 with bank write taps on a merge gate clone","global route, estimate",-0.0217,-0.037,-0.0032,0,,16184.7,hold_recovery_1.rst,2450,
 hold_trial_5_groute,"trial 4 with chain runs ordered by leaf-group arrival","global route, estimate",-0.0283,-0.439,0.0005,0,,16149.1,hold_recovery_1.rst,1772,
 release_1_0_1_rebuild_final,"LANES=1, 57270 cells, commit c0eab9f from a clean clone","make signoff to its end, signoff run --record",0.0101,0.000,0.0082,0,0 (signoff routing),16663.8,hold_census_1.rst,8866,72685
+hold_trial_5_droute,"trial 5 flow (commit 9149a4a)","detailed route, extracted in its own session",-0.0053,-0.011,-0.0061,,0 (router),,hold_recovery_1.rst,1772,
+hold_trial_5_eco,"trial 5 flow (commit 9149a4a)","routed repair on the extraction",,,,,,,hold_recovery_1.rst,1959,

@@ -94,8 +94,10 @@ placement, to global route only (runs/hold_recovery_1.rst, trial 5):
 
 At global route this gives 1,772 hold buffers against 4,973 in 1.0.1, with
 setup at -28.3 ps at SS (-18.5 ps in 1.0.1) for the routed repair to take.
-Not yet run on it: detailed routing, the routed repairs, sign-off and the
-release run. The table of section "Releases" gives the release 1.1 targets
+Its first detailed route ended with 0 violations, -5.3 ps of setup at SS
+and -6.1 ps of hold at FF on the extraction, and the routed repair added 187
+hold buffers (3,746 in 1.0.1). Not yet run on it: the routes after the
+routed repair, the hold repair and route fix, sign-off and the release run. The table of section "Releases" gives the release 1.1 targets
 against 1.0.1.
 
 Open in release 1.0.1, and known weaknesses:
@@ -169,7 +171,7 @@ without losing anything that 1.0.1 closed. Its targets, against 1.0.1:
 | Figure | 1.0.1 | Release 1.1 target | Release 1.1 measured |
 |---|---|---|---|
 | Hold buffers over all stages | 8,861 (8,866 in the final database, runs/hold_census_1.rst) | at most 3,000, each class explained | open; 1,772 at global route (trial 5) |
-| Hold buffers after the first detailed route | 3,746 | at most 500 | open |
+| Hold buffers after the first detailed route | 3,746 | at most 500 | open; 187 in the routed repair of trial 5 |
 | Register arrival spread at SS; per unit pair | 111.5 ps | reported, every kept offset named | open; unit pairs at global route in runs/hold_recovery_1.rst |
 | Clock insertion, SS and FF | 301.4 / 214.1 ps | at most 350 ps | open |
 | Final cells; standard-cell area | 72,685; 16,663.8 um2 | lower, reported | open; 16,149.1 um2 at global route (16,377.9 in 1.0.1) |
