@@ -182,14 +182,33 @@ over 10 ps better and 3 over 50 ps (``scan_out`` ports with over 100 ps to
 spare). Setup came to -5.3 ps at SS on the extraction, from -28.3 ps at
 global route.
 
+The routed repair's database was routed again and extracted, and the hold
+repair stage ran on it (``make build/pnr/14_hold_eco.odb``)::
+
+    13_eco_route 2510 s: router violations 0, unrouted nets 0
+    Routed (13_eco_route), before repair
+    corner    setup WNS    setup TNS   hold WNS     hold TNS
+    slow        -0.0030       -0.004     0.0264        0.000
+    fast         0.2693        0.000     0.0019        0.000
+    repair: 0 new cells, 0 new, resized or moved, 0 nets with new pins
+
+Hold then needed no buffer, so trial 5 ends its repairs with 1,959 hold
+buffers, against 8,866 in 1.0.1. Setup missed by 3.0 ps at SS at two
+write-slot registers of the packer (``u_packer.slot_data[3][36]`` and
+``[31]``), which the hold repair stage did not look at. It now repairs setup
+as well where an endpoint misses (commit after this record's trial). Run on
+a copy of the same database, it swapped one cell's Vt and took the worst
+endpoint from -3.04 to +23.9 ps at SS on that extraction, changing two nets;
+the route and extraction after that change were not run.
+
 5 Open after these trials
 -------------------------
 
 - The input-port class (about 1,000 buffers) is unchanged. It follows from
   the input hold budget against the tree's mean arrival and from the entries'
   place on the free branch; trial 2's way of moving them failed.
-- Setup on the first detailed route's extraction is -5.3 ps at SS, where
-  1.0.1 had +4.3 ps; the routed repair's setup pass is to take it, and its
-  result is known only after the next route.
-- The stages after the routed repair, sign-off and the release run have not
-  been run on the trial-5 flow.
+- Setup after the second route is -3.0 ps at SS (two endpoints); the hold
+  repair stage's new setup pass mends it on the extraction, but the route
+  after it has not been run.
+- The route-fix stage, finish, sign-off and the release run have not been
+  run on the trial-5 flow.

@@ -42,3 +42,4 @@ hold_trial_5_groute,"trial 4 with chain runs ordered by leaf-group arrival","glo
 release_1_0_1_rebuild_final,"LANES=1, 57270 cells, commit c0eab9f from a clean clone","make signoff to its end, signoff run --record",0.0101,0.000,0.0082,0,0 (signoff routing),16663.8,hold_census_1.rst,8866,72685
 hold_trial_5_droute,"trial 5 flow (commit 9149a4a)","detailed route, extracted in its own session",-0.0053,-0.011,-0.0061,,0 (router),,hold_recovery_1.rst,1772,
 hold_trial_5_eco,"trial 5 flow (commit 9149a4a)","routed repair on the extraction",,,,,,,hold_recovery_1.rst,1959,
+hold_trial_5_eco_route,"trial 5 flow (commit 9149a4a)","routed repair, every wire routed again, extracted; hold repair added nothing",-0.0030,-0.004,0.0019,,0 (router),,hold_recovery_1.rst,1959,

@@ -11,8 +11,8 @@
 # own (droute.tcl), follows the same guides as before.
 #
 # ECO_REPAIR=full (after the first detailed route) repairs slew, setup and
-# hold; ECO_REPAIR=hold (after the last one) repairs hold only where an
-# endpoint misses, and leaves the database unchanged otherwise.
+# hold; ECO_REPAIR=hold (after the last one) repairs setup and hold only where
+# an endpoint misses, and leaves the database unchanged otherwise.
 #
 # The database is never extracted in this session: extract_parasitics
 # rewrites the routed wires in memory, and a database saved after it read
@@ -113,7 +113,8 @@ foreach net [$block getNets] {
 # The new cells' wires are estimated here and routed next, so the margins
 # cover them
 set eco_setup_margin 10
-set worst_hold [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
+set worst_hold  [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min]) * 1e12}]
+set worst_setup [expr {min([sta::worst_slack_scene slow max], [sta::worst_slack_scene fast max]) * 1e12}]
 
 global_route -start_incremental
 
@@ -126,9 +127,17 @@ if {$repair eq "full"} {
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin \
         -max_buffer_percent $hold_buffer_percent
-} elseif {$worst_hold < 0} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
-        -max_buffer_percent $hold_buffer_percent
+} else {
+    # A few setup endpoints can drift below zero in the route after the full
+    # repair (-3.0 ps at SS on trial 5 of the hold-recovery record), so they
+    # are mended here too, by sizing and buffering on the same extraction
+    if {$worst_setup < 0} {
+        repair_timing -setup -setup_margin $eco_setup_margin
+    }
+    if {$worst_hold < 0} {
+        repair_timing -hold -hold_margin $hold_margin -setup_margin 0 \
+            -max_buffer_percent $hold_buffer_percent
+    }
 }
 
 # Only new and resized cells move in legalization

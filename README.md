@@ -96,8 +96,12 @@ At global route this gives 1,772 hold buffers against 4,973 in 1.0.1, with
 setup at -28.3 ps at SS (-18.5 ps in 1.0.1) for the routed repair to take.
 Its first detailed route ended with 0 violations, -5.3 ps of setup at SS
 and -6.1 ps of hold at FF on the extraction, and the routed repair added 187
-hold buffers (3,746 in 1.0.1). Not yet run on it: the routes after the
-routed repair, the hold repair and route fix, sign-off and the release run. The table of section "Releases" gives the release 1.1 targets
+hold buffers (3,746 in 1.0.1). After the second route hold needed no more
+buffers (1,959 in all, 8,866 in 1.0.1), and setup missed by 3.0 ps at SS at
+two packer registers; the hold repair stage now repairs such setup misses too
+(one Vt swap on a copy of that database), but the route after it has not been
+run. Not yet run on the flow at the head of `main`: the route after the hold
+repair, the route fix, sign-off and the release run. The table of section "Releases" gives the release 1.1 targets
 against 1.0.1.
 
 Open in release 1.0.1, and known weaknesses:
@@ -170,13 +174,13 @@ without losing anything that 1.0.1 closed. Its targets, against 1.0.1:
 
 | Figure | 1.0.1 | Release 1.1 target | Release 1.1 measured |
 |---|---|---|---|
-| Hold buffers over all stages | 8,861 (8,866 in the final database, runs/hold_census_1.rst) | at most 3,000, each class explained | open; 1,772 at global route (trial 5) |
+| Hold buffers over all stages | 8,861 (8,866 in the final database, runs/hold_census_1.rst) | at most 3,000, each class explained | open; 1,959 through the hold repair (trial 5) |
 | Hold buffers after the first detailed route | 3,746 | at most 500 | open; 187 in the routed repair of trial 5 |
 | Register arrival spread at SS; per unit pair | 111.5 ps | reported, every kept offset named | open; unit pairs at global route in runs/hold_recovery_1.rst |
 | Clock insertion, SS and FF | 301.4 / 214.1 ps | at most 350 ps | open |
 | Final cells; standard-cell area | 72,685; 16,663.8 um2 | lower, reported | open; 16,149.1 um2 at global route (16,377.9 in 1.0.1) |
 | Total power at TT; idle over workload | 41.94 mW; 8.53% | lower; at most 15% | open |
-| Setup, func SS | +10.1 ps | met in every mode and corner | open; -28.3 ps at global route |
+| Setup, func SS | +10.1 ps | met in every mode and corner | open; -3.0 ps after the second route (trial 5) |
 | Verdict | SIGNOFF PASS | SIGNOFF PASS, empty pending list, `make targets` pass | open |
 
 ## Building and testing
