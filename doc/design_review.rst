@@ -310,8 +310,8 @@ on a routed database; the release's closing run decides them.
        detailed route, 766 of the 773 endpoints below zero at FF were SI
        pins, and the global-route estimate read hold 0.9 ps better than
        extraction at the median.
-     - Hold-recovery record, section 1.1; hold buffers after the first
-       detailed route in the closing run
+     - Hold-recovery record, sections 1.1 and 4 (trial 5: 187 hold buffers
+       in the routed repair, against 3,746); the closing run
      - open
    * - R1.1-2
      - The summary banks' read-address pins are on the worst setup paths and
