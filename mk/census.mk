@@ -38,7 +38,8 @@ $(CENSUS_DIR)/census.rst: scripts/hold_census.py $(CENSUS_DIR)/final_ss.buffers 
 hold_census: $(CENSUS_DIR)/census.rst
 
 # The census must fail on a database without hold buffers, and the tables
-# must not be written from a census file with a short line
+# must not be written from a census file with a short line or from unit-pair
+# runs that name no macro pin
 hold_census_case: $(CENSUS_PNR)/8_scan_stitch.odb
 	mkdir -p $(CENSUS_DIR)/case
 	if PNR_DIR=$(CENSUS_PNR) CENSUS_DB=$< CENSUS_LIST_ONLY=1 CENSUS_OUTPUT=$(CENSUS_DIR)/case/names_stitch.txt \
@@ -55,4 +56,15 @@ hold_census_case: $(CENSUS_PNR)/8_scan_stitch.odb
 	    echo "hold_census.py passed a census file with a short line"; exit 1; \
 	fi
 	grep 'hold_census: FAIL .*: 4 fields, expected 10' $(CENSUS_DIR)/case/case.log
-	@echo "hold_census.py fails on a short census line as it should"
+	printf 'hold1\tdata\tport>u_prim_in\t19.4\t-\t178.0\tport\tclock_free\tprim_data[0]\tu_prim_in.entry[0]/D\n' \
+	    > $(CENSUS_DIR)/case/nomacro.buffers
+	cp $(CENSUS_DIR)/case/nomacro.buffers $(CENSUS_DIR)/case/nomacro_ff.buffers
+	printf '%s\tport\tu_prim_in\t1\t19.4\t-\t178.0\tprim_data[0]\tu_prim_in.entry[0]/D\n' setup hold \
+	    | tee $(CENSUS_DIR)/case/nomacro.pairs > $(CENSUS_DIR)/case/nomacro_ff.pairs
+	if python3 scripts/hold_census.py --stage cts=$(CENSUS_DIR)/case/names.txt \
+	        --slow $(CENSUS_DIR)/case/nomacro --fast $(CENSUS_DIR)/case/nomacro_ff \
+	        > $(CENSUS_DIR)/case/nomacro.log 2>&1; then \
+	    echo "hold_census.py passed unit-pair runs that name no macro pin"; exit 1; \
+	fi
+	grep 'hold_census: FAIL the unit-pair runs name no macro pin' $(CENSUS_DIR)/case/nomacro.log
+	@echo "hold_census.py fails on a short census line and on runs without macro pins as it should"

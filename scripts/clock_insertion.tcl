@@ -72,7 +72,7 @@ foreach inst [$block getInsts] {
     foreach pin_name $clock_pins($master_name) {
         set iterm [$inst findITerm $pin_name]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { continue }
-        lappend sinks [list [get_pins [$inst getName]/$pin_name] [$master isBlock]]
+        lappend sinks [list [get_pins [$inst getName]/$pin_name] [$master isBlock] $master_name/$pin_name]
     }
 }
 if {![llength $sinks]} { fail "no register clock pin found in [stage_db $stage]" }
@@ -82,14 +82,14 @@ if {![llength $sinks]} { fail "no register clock pin found in [stage_db $stage]"
 unset_timing_derate
 set unclocked {}
 foreach sink $sinks {
-    lassign $sink pin is_macro
+    lassign $sink pin is_macro pin_group
     set clocks [get_property $pin clocks]
     set arrival [get_property $pin arrival_max_rise]
     if {[llength $clocks] != 1 || ![string is double -strict $arrival]} {
         lappend unclocked [get_full_name $pin]
         continue
     }
-    dict lappend arrivals [get_name $clocks] [list $arrival $is_macro [get_full_name $pin]]
+    dict lappend arrivals [get_name $clocks] [list $arrival $is_macro [get_full_name $pin] $pin_group]
 }
 if {[llength $unclocked]} {
     fail "[llength $unclocked] clock pins have no single propagated clock, first [lindex $unclocked 0]"
@@ -144,6 +144,23 @@ dict for {clock entries} $arrivals {
         puts $channel [format "%-10s %-24s %6d %8.1f %8.1f %8.1f" $clock $unit [llength $times] \
             [tcl::mathfunc::min {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
             [tcl::mathfunc::max {*}$times]]
+    }
+}
+
+# The macro clock pins by pin group, each group with its own tap
+puts $channel ""
+puts $channel [format "%-10s %-28s %6s %8s %8s %8s  %s" clock "macro pin group" count min mean max "latest pin"]
+dict for {clock entries} $arrivals {
+    set groups [dict create]
+    foreach entry [lsearch -all -inline -index 1 $entries 1] {
+        dict lappend groups [lindex $entry 3] $entry
+    }
+    foreach group [lsort [dict keys $groups]] {
+        set sorted [lsort -real -index 0 [dict get $groups $group]]
+        set times [lmap member $sorted {lindex $member 0}]
+        puts $channel [format "%-10s %-28s %6d %8.1f %8.1f %8.1f  %s" $clock $group [llength $times] \
+            [lindex $times 0] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [lindex $times end] \
+            [lindex $sorted end 2]]
     }
 }
 close $channel

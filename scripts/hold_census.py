@@ -137,6 +137,47 @@ def main():
         rows.append(cells)
     print(table(["launch unit", "capture unit", "setup paths", "setup SS", "skew SS",
                  "hold paths", "hold FF", "skew FF"], rows))
+    print()
+    print(macro_table(setup, hold))
+
+
+def macro_clock_pin(group):
+    """Clock pin of a macro pin group such as u_merge:fakeregfile_128x64/raddr_in."""
+    master, pin = group.split(":", 1)[1].split("/", 1)
+    if master.startswith("fakeregfile"):
+        return "rclk" if pin.startswith("r") else "wclk"
+    return "clk"
+
+
+def macro_table(slow, fast):
+    """Worst setup and hold slack at SS and FF of each macro pin group, inputs
+    and outputs, each with the group's clock pin arrival on that path as the
+    check takes it. A dash: no path of the group is among the four worst of
+    any endpoint in that run."""
+    worst = {}
+    for corner, source in (("SS", slow), ("FF", fast)):
+        for (check, launch, capture), fields in source.items():
+            for group, role in ((capture, "in"), (launch, "out")):
+                if ":" not in group:
+                    continue
+                key = (group, role, check, corner)
+                if key not in worst or float(fields[4]) < float(worst[key][4]):
+                    worst[key] = fields
+    if not worst:
+        fail("the unit-pair runs name no macro pin")
+    rows = []
+    for group, role in sorted({key[:2] for key in worst}):
+        cells = [group.replace(":", " "), macro_clock_pin(group), role]
+        for check, corner in (("setup", "SS"), ("setup", "FF"), ("hold", "SS"), ("hold", "FF")):
+            fields = worst.get((group, role, check, corner))
+            if fields is None:
+                cells.append("-")
+                continue
+            arrival = fields[6] if role == "in" else fields[5]
+            cells.append(f"{fields[4]} ({arrival})")
+        rows.append(cells)
+    return table(["macro pin group", "clock", "dir", "setup SS (clock)", "setup FF (clock)",
+                  "hold SS (clock)", "hold FF (clock)"], rows)
 
 
 if __name__ == "__main__":
