@@ -286,8 +286,8 @@ Table 4 gives them with their outcome.
 The plan of release 1.1 (hold, skew and area recovery on the signed-off
 design) was reviewed against the requirements and the records of release
 1.0.1, and five faults were shown. Table 5 gives them with their fix and
-covering run. A status of open means that the covering run has not been made
-on a routed database; the release's closing run decides them.
+covering run, and their status from the sixth full pass (the release 1.1
+candidate, commit 5f14407; its record in runs/).
 
 .. list-table:: Table 5. Findings of the review of the release 1.1 plan
    :header-rows: 1
@@ -310,9 +310,10 @@ on a routed database; the release's closing run decides them.
        detailed route, 766 of the 773 endpoints below zero at FF were SI
        pins, and the global-route estimate read hold 0.9 ps better than
        extraction at the median.
-     - Hold-recovery record, sections 1.1 and 4 (trial 5: 187 hold buffers
-       in the routed repair, against 3,746); the closing run
-     - open
+     - Hold-recovery record, sections 1.1 and 4; sixth full pass, sections
+       2 and 4: 187 hold buffers in the routed repair (3,746 in 1.0.1) and
+       none after the last route (142)
+     - closed
    * - R1.1-2
      - The summary banks' read-address pins are on the worst setup paths and
        their read and write clock pins shared one leaf buffer, so moving the
@@ -321,9 +322,10 @@ on a routed database; the release's closing run decides them.
      - Each macro clock pin has a tap of its own; the write clocks hang on a
        clone of the merge gate at the root, the read clocks stay at the leaf
        feed. The census reports each pin group's worst setup and hold.
-     - Hold-recovery record, sections 2 and 3 (trial 5 at global route:
-       ``raddr_in`` +50.4 ps setup, ``wdata_in`` +496.4 ps)
-     - open
+     - Sixth full pass, section 7.2: bank write clocks about 60 ps before
+       the read clocks; ``raddr_in`` +132.8 ps setup at SS, ``wdata_in``
+       +509.8 ps; write-data hold buffers 157 (2,940)
+     - closed
    * - R1.1-3
      - A fixed skew cap was ill-defined: the 111.5 ps spread is over all
        register clock pins, and the lane to packer and merge offset may carry
@@ -332,8 +334,9 @@ on a routed database; the release's closing run decides them.
      - No cap. The census tabulates worst setup and hold by unit pair with the
        clock arrivals of the worst path, before the tree changes and on each
        run; kept offsets are named with their paths.
-     - Hold census (``make hold_census``) on the closing run
-     - open
+     - Sixth full pass, section 7: spread 116.3 ps at SS; unit pairs
+       tabulated and four kept offsets named with their paths
+     - closed
    * - R1.1-4
      - The chains were stitched on the placed database, before the leaf
        buffers, gate clones and rebuilt upper tree exist, so they could not be
@@ -343,9 +346,9 @@ on a routed database; the release's closing run decides them.
        then by place; the tree stage orders each run under one root by its
        leaf groups' arrival. Links across roots: 1,123 in 1.0.1, 23 on trial
        5's tree stage.
-     - Scan shift simulation on the final netlist; chain-link buffers in the
-       census (trial 5 at global route: 48, against 710 before the ordering)
-     - open
+     - Sixth full pass: 23 links across roots; 55 chain-link hold buffers
+       (3,138 in 1.0.1); scan shift simulation on the final netlist passed
+     - closed
    * - R1.1-5
      - A lockup latch clocked from the capture branch is still open when data
        launched on an earlier branch arrives, and with ``scan_en`` at 0 its
@@ -354,7 +357,7 @@ on a routed database; the release's closing run decides them.
      - Each latch (``DLLx1``) is clocked from the launch flop's leaf net,
        placed beside it after the tree is built; in func its D pin is timed as
        an ordinary endpoint and its output reaches only SI.
-     - Shift-mode hold at FF on the final database; scan shift simulation
-       through every latch (passed on trial 5's tree-stage netlist, 23
-       latches)
-     - open
+     - Sixth full pass: shift-mode hold +1.8 ps at FF (sign-off slack);
+       scan shift simulation through all 23 latches on the final netlist
+       passed
+     - closed

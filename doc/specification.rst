@@ -599,9 +599,37 @@ read-address paths are the design's worst setup paths, stays where it was.
 
 Hung on the merge gate's own net, the write taps' wires to the bank corners
 slowed the gate's output edge, and the whole merge tree came 37 ps later at
-FF at the tree stage, so the write clocks get a gate clone of their own. The
-scheduled arrivals and the worst setup and hold path of each pin group at SS
-and FF are reported with each run (runs/).
+FF at the tree stage, so the write clocks get a gate clone of their own.
+Table 14 gives each pin group's arrival on the release 1.1 database (the
+insertion script, extracted, no derates) and the worst setup and hold slack
+of the paths into the group's pins, at SS and FF (``make hold_census``, the
+record of the sixth full pass in runs/). Every run reports them again.
+
+.. table:: Table 14. Macro clock arrivals and worst slack, release 1.1 (ps)
+
+   ===========================  ==============  ==============  ==============  ==============
+   Pin group                    Arrival SS      Arrival FF      Setup SS / FF   Hold SS / FF
+                                (min to max)    (min to max)
+   ===========================  ==============  ==============  ==============  ==============
+   Bank ``rclk``: ``raddr_in``  293.8 to 304.5  211.2 to 227.1  132.8 / 530.9   96.9 / 8.9
+   Bank ``rclk``: ``ren_in``                                    218.3 / 552.2   166.6 / 17.9
+   Bank ``wclk``: ``wdata_in``  235.4 to 242.6  166.3 to 176.3  509.8 / 648.3   70.9 / 10.3
+   Bank ``wclk``: ``waddr_in``                                  316.4 / 649.6   77.0 / 15.7
+   Bank ``wclk``: ``wen_in``                                    496.9 / 691.1   78.3 / 13.0
+   Write-combining ``clk``:     246.1 to 276.5  160.5 to 180.7  29.1 / 440.5    72.3 / 8.5
+   ``wd_in``
+   Write-combining ``clk``:                                     278.0 / 649.1   121.7 / 38.5
+   ``addr_in``
+   Write-combining ``clk``:                                     161.0 / 595.4   251.6 / 96.2
+   ``ce_in``
+   Write-combining ``clk``:                                     361.4 / 702.2   263.4 / 112.8
+   ``we_in``
+   ===========================  ==============  ==============  ==============  ==============
+
+The banks' write clocks come about 60 ps before their read clocks, as
+scheduled. The read-address paths keep 132.8 ps of setup at SS, and the
+write-combining macros' write data 29.1 ps, which pays for the 56 ps by
+which their clock leads the packer's registers.
 
 After the tree is built, a register that the builder left on a branch net is
 moved to the nearest leaf buffer of that branch, and every clock net above the
@@ -655,9 +683,9 @@ endpoint, and its output reaches only an SI pin, which that mode does not
 time. The tree stage lists the latches with their launch and capture roots in
 ``build/pnr/scan_lockups.txt``, and the scan shift simulation on the final
 netlist shifts every chain through them. Every repair stage times the chain
-links for hold together with the functional paths. Table 14 gives the chains.
+links for hold together with the functional paths. Table 15 gives the chains.
 
-.. table:: Table 14. Scan chains
+.. table:: Table 15. Scan chains
 
    ========  ==========  ==========================================
    Chains    Clock       Flip-flops per chain
@@ -677,11 +705,11 @@ The outline is a rectangle at 1.3:1, wider than tall, with a starting
 utilization of 54%. The core area is the standard-cell area of the synthesized
 netlist plus the macro area (LEF outlines), divided by 0.54. The floorplan
 stage rounds the width to whole 0.432 um steps and the height to whole 0.54 um
-row pairs. Table 15 derives the outline from the one-lane synthesis, and the
+row pairs. Table 16 derives the outline from the one-lane synthesis, and the
 floorplan stage reports the same figures. The outline becomes fixed at RTL
 freeze.
 
-.. table:: Table 15. Outline
+.. table:: Table 16. Outline
 
    ============================================  ======================
    Item                                          Value
@@ -704,13 +732,13 @@ height (0.27 um), the followpin pitch (0.54 um) and the M4 track pitch
 (0.048 um). Rows, rails and macro pins then stay on their grids with a macro
 placed on the south edge of the core.
 
-Table 16 gives the pins by edge. North and south pins are on M5 and west pins
+Table 17 gives the pins by edge. North and south pins are on M5 and west pins
 on M4, both at a 48 nm pitch. The south pins are kept between the two summary
 groups and the west pins above the south-west group, so that no pin sits
 behind a macro. The ``scan_in`` and ``scan_out`` pins of each chain are placed
 side by side, in chain order.
 
-.. table:: Table 16. Pins by edge
+.. table:: Table 17. Pins by edge
 
    ======  ====================================================  =====  ==================  ==============
    Edge    Ports                                                 Pins   Span (um)           Tracks per pin
@@ -730,11 +758,11 @@ line reads run straight down to the W register at the south pins. The summary
 banks stand at the south-west (banks 0 to 3) and south-east (banks 4 to 7)
 corners, each corner a stack of two facing pairs. A write-combining channel is
 at least 14.688 um wide and a summary channel at least 10.8 um, and every macro
-has a 2.16 um halo. Table 17 gives the placement made by the macro stage of
+has a 2.16 um halo. Table 18 gives the placement made by the macro stage of
 the flow. The write-combining macros reach 88.32 um from the south edge of the
 die, and the lane fills the north half.
 
-.. table:: Table 17. Macro placement, lower-left corner in die coordinates
+.. table:: Table 18. Macro placement, lower-left corner in die coordinates
 
    ==========================================  ===========  ==================  ==========
    Macros                                      Orientation  x (um)              y (um)
@@ -786,10 +814,10 @@ the points into the sign-off configuration from the power-grid database.
 12 Targets
 ==========
 
-Table 18 lists the targets. Sign-off measures the first four, and the project's
+Table 19 lists the targets. Sign-off measures the first four, and the project's
 scripts measure the rest.
 
-.. table:: Table 18. Targets
+.. table:: Table 19. Targets
 
    =================================================  =============================  ============================================
    Target                                             Limit                          Measured on
@@ -808,11 +836,12 @@ scripts measure the rest.
 13 Verification status
 ======================
 
-Table 19 gives the runs made so far and their results. The routed figures
-come from the fifth full pass, a clean clone built with ``make signoff`` and
-judged by a whole sign-off run (the record of the fifth full pass in runs/).
+Table 20 gives the runs made so far and their results. The routed figures
+come from the sixth full pass (release 1.1), a clean clone built with
+``make signoff`` and judged by a whole sign-off run (the record of the sixth
+full pass in runs/).
 
-.. table:: Table 19. Runs and results
+.. table:: Table 20. Runs and results
 
    ============================================  ======================  ==================================================
    Run                                           Input                   Result
@@ -826,22 +855,22 @@ judged by a whole sign-off run (the record of the fifth full pass in runs/).
    Equivalence, gate-level simulation            Final netlist           Passed
    Four-state simulation                         Synthesized and final   No control output unknown in 400 cycles after
                                                  netlists                reset, every unit gate clocked in reset
-   Scan shift simulation                         Final database          16 chains, passed
+   Scan shift simulation                         Final database          16 chains through 23 lockup latches, passed
    Placed timing, func at SS, ideal clocks       Placed database         +32.4 ps setup
-   Clock insertion delay                         Final database,         189.8 to 301.4 ps at SS (none over 350),
-                                                 extracted               214.1 ps at FF at worst
-   Setup, both modes, SS, TT and FF              Final database,         +10.1 ps (func, SS) at worst
+   Clock insertion delay                         Final database,         212.6 to 329.0 ps at SS (none over 350),
+                                                 extracted               227.1 ps at FF at worst
+   Setup, both modes, SS, TT and FF              Final database,         +25.3 ps (func, SS) at worst
                                                  extracted
-   Hold, func, SS, TT and FF                     Final database,         +8.2 ps (FF) at worst
+   Hold, func, SS, TT and FF                     Final database,         +1.8 ps (FF) at worst
                                                  extracted
-   Hold, shift, SS, TT and FF                    Final database,         +8.2 ps (FF) at worst
+   Hold, shift, SS, TT and FF                    Final database,         +1.8 ps (FF) at worst
                                                  extracted
-   Slew, capacitance, clock slew                 Final database          Passed (clock slew 44.3 ps at TT at worst)
-   Power, sustained workload, TT                 Final database          41.94 mW, of which 19.62 mW in the macros
-   Static IR drop, TT                            Final database          1.53% on VDD, 2.61% on VSS
+   Slew, capacitance, clock slew                 Final database          Passed (clock slew 43.6 ps at TT at worst)
+   Power, sustained workload, TT                 Final database          41.96 mW, of which 19.62 mW in the macros
+   Static IR drop, TT                            Final database          1.31% on VDD, 2.55% on VSS
    Routing rules, DRC, LVS                       Final database, GDS     Passed
-   Idle over workload cell power                 Final database, TT      8.53% (1.904 over 22.311 mW)
-   Vt mix, utilization                           Final database          No SLVT; RVT 77.4%, LVT 22.6% by count; 60.63%
+   Idle over workload cell power                 Final database, TT      8.59% (1.919 over 22.328 mW)
+   Vt mix, utilization                           Final database          No SLVT; RVT 74.7%, LVT 25.3% by count; 58.82%
    ============================================  ======================  ==================================================
 
 After each detailed route, the parasitics are extracted in a session of
@@ -851,11 +880,9 @@ Once a repair has changed anything, it takes up every wire and the router
 routes again on the same global routes; with the unchanged wires kept, the
 router stopped on pins without an access point (DRT-1231). After the last
 route, the route-fix stage runs the router's checker over the whole block and
-routes the signal nets at its markers again (313 nets on the fifth pass). The
-hold repair after the last route inserted 142 buffers on the fifth pass. The
-record of the fifth full pass (runs/) gives the figures.
-
-The figures of Table 19 are those of release 1.0.1. The macro clock taps of
-Table 13 and the chain order and lockup latches of section 10.4 belong to
-release 1.1, whose flow has run to global route only (the hold-recovery
-record in runs/).
+routes the signal nets at its markers again (290 nets on the sixth pass).
+Every repair stage times the same hold checks, chain links and scan inputs
+included, with one 10 ps margin; on the sixth pass the hold buffers came
+1,696 from the tree stage, 76 from global route, 187 from the routed repair
+and none from the hold repair after the last route, which swapped one cell's
+Vt for setup. The record of the sixth full pass (runs/) gives the figures.

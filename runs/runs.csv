@@ -43,3 +43,6 @@ release_1_0_1_rebuild_final,"LANES=1, 57270 cells, commit c0eab9f from a clean c
 hold_trial_5_droute,"trial 5 flow (commit 9149a4a)","detailed route, extracted in its own session",-0.0053,-0.011,-0.0061,,0 (router),,hold_recovery_1.rst,1772,
 hold_trial_5_eco,"trial 5 flow (commit 9149a4a)","routed repair on the extraction",,,,,,,hold_recovery_1.rst,1959,
 hold_trial_5_eco_route,"trial 5 flow (commit 9149a4a)","routed repair, every wire routed again, extracted; hold repair added nothing",-0.0030,-0.004,0.0019,,0 (router),,hold_recovery_1.rst,1959,
+full_pass_6_groute,"LANES=1, 57270 cells, commit 3f2834f from a clean clone","global route, estimate",-0.0283,-0.439,0.0005,0,,16149.1,full_pass_6.rst,1772,
+full_pass_6_final,"LANES=1, 57270 cells, commit 3f2834f from a clean clone (views of 5f14407)","make signoff to its end, signoff run --record",0.0253,0.000,0.0018,0,0 (signoff routing),16165.7,full_pass_6.rst,1959,65859
+power_attempt_2,"final database of full_pass_6 with 1582 LVT-to-RVT swaps (copy, not in the flow)","signoff run --only power,slack: 41.945 mW",0.0136,,0.0018,,,,full_pass_6.rst,1959,65859
