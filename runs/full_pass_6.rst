@@ -83,12 +83,12 @@ swap are those of the repair's own table (+23.9 ps at SS).
 3 Route fix
 -----------
 
-The whole-block check of the last detailed route gave 818 markers (541
-end-of-line keep-outs, 53 end-of-line spacings, 50 corner spacings and no
-minimum width). After the 290 signal nets at the markers were routed again
-(0 router violations, 0 unrouted nets), the check gave 471 markers, most on
-the checker's tile edges as in 1.0.1 (441 there); sign-off's routing check
-finds none (section 5).
+The whole-block check of the last detailed route gave 818 markers (546
+end-of-line keep-outs, 148 metal spacings, 53 end-of-line spacings, 50 corner
+spacings and 21 minimum widths). After the 290 signal nets at the markers were routed again
+(0 router violations, 0 unrouted nets), the check gave 471 markers (441 in
+1.0.1, 338 of those on the checker's tile edges; this run's were not classed
+by place); sign-off's routing check finds none (section 5).
 
 4 Hold buffers of the final database
 ------------------------------------

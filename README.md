@@ -78,7 +78,7 @@ every sign-off group on the routed database. The RTL is frozen at commit
 Open, and known weaknesses:
 
 - Total power at TT is 41.96 mW against 41.94 mW in release 1.0.1, where
-  release 1.1 aims lower. The 7,000 fewer cells took 0.20 mW off the
+  release 1.1 aims lower. The 6,826 fewer cells took 0.20 mW off the
   combinational power, but the clock network took 0.14 mW more (its mean
   arrival is 22 ps later, the packer's and writer's registers up to 329 ps at
   SS) and the wires 3.4 pF more (500,852 against 484,644 um; the chains now
@@ -86,13 +86,15 @@ Open, and known weaknesses:
   on a copy of the final database gave 41.945 mW (runs/full_pass_6.rst,
   section 8). Two attempts of three; the next is in the tree.
 - Hold at FF is met by 1.8 ps (8.2 ps in 1.0.1), on a merge path into a
-  bank's read-modify-write mask register; the repairs leave hold up to their
-  10 ps margin only where they find it below zero on the extraction.
+  bank's read-modify-write mask register. The hold repair after the last
+  route acts only where an endpoint misses, so endpoints between 0 and the
+  10 ps margin stay as routed.
 - About 1,100 hold buffers sit on `prim_data` into the primitive buffer's
-  entries: an input's hold budget counts from the register nearest the tree's
-  mean arrival, and the entries are clocked about 20 ps later than that.
-  Clocking them earlier (trial 2 of runs/hold_recovery_1.rst) broke their
-  timing.
+  entries: the constraints give each core input a minimum delay of 0 from
+  the register nearest the tree's mean arrival, and the entries are clocked
+  at about that mean, so each input bit needs the hold time, the 8 ps hold
+  uncertainty and the 10 ps repair margin in buffers. Clocking the entries
+  earlier (trial 2 of runs/hold_recovery_1.rst) broke their timing.
 - Kept clock offsets, each with the paths that use it (runs/full_pass_6.rst,
   section 7.3): the flush's line registers come 33 to 49 ps after the writer
   and the merge at SS (setup +38.9 and +44.9 ps); the write-combining clocks
@@ -104,8 +106,9 @@ Open, and known weaknesses:
   point (DRT-1231); taking up those pins' nets too was not tried
   (runs/full_pass_5.rst, section 1).
 - The router's checker, run over the whole block, still reports 471 markers
-  on the final database, most of them on the edges of its own check tiles;
-  sign-off's routing check finds none.
+  on the final database (441 in 1.0.1, 338 of those on the edges of its own
+  check tiles; this run's were not classed by place); sign-off's routing
+  check finds none.
 - One mutant survives, the merge gate's clear term inverted.
   `scripts/mutant_equiv.sh` proves by k-induction that it changes no output of
   the merge unit (runs/mutants_survivors.rst). IDLE after a core reset and the
@@ -160,7 +163,7 @@ targets, against 1.0.1, with the figures of the sixth full pass:
 | Setup, func SS | +10.1 ps | met in every mode and corner | met: func +25.3 / +187.6 / +269.1 ps, shift +951.1 / +1,004.0 / +1,034.9 ps at SS / TT / FF |
 | Verdict | SIGNOFF PASS | SIGNOFF PASS, empty pending list, `make targets` pass | met: SIGNOFF PASS, empty pending list, 0 of 5 targets failed |
 
-`make test` on a clean clone of commit 2f03516 with an empty HOME passed (11
+`make test` on clean clones of commits 2f03516 and a58f419 with an empty HOME passed (11
 steps, 0 failed, 13.5 minutes).
 
 ## Building and testing
