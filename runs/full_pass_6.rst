@@ -370,8 +370,30 @@ The target "lower" is missed by 0.017 mW. Attempts:
    power,slack`` on that copy: 41.945 mW, setup +13.6 ps at SS, hold +1.8 ps
    at FF. Missed by 0.003 mW. Not part of the flow.
 
-The third attempt belongs in the tree (its clock network power rose by
-0.14 mW) or in the chain order (wire), and needs a full pass.
+Where the clock network's 0.14 mW went: OpenSTA's instance power at TT on
+each final database with sign-off's TT SPEF and the workload activity of
+``make idle_power``, summed by the parts of the tree (mW; an instance's
+switching power is that of the net it drives)::
+
+    part                         1.0.1            1.1
+                              cells  power     cells  power
+    macro clock taps             12  0.306        20  0.384
+    unit gates and clones         5  0.072         7  0.113
+    root buffers                  6  0.112         6  0.120
+    rebuilt tree buffers         83  1.308        83  1.314
+    other clock buffers         199  2.623       199  2.632
+    register-level gate clones  298  0.428       298  0.428
+    lockup latches                -      -        23  0.007
+    registers                  8223  7.934      8223  8.000
+
+The macro taps and the merge gate's two clones for the write clocks take
+0.12 mW of the 0.14 mW. Every tap is a ``BUFx16f_ASAP7_75t_L`` driving one
+or two macro pins, and the clones are ``ICGx8DC`` driving four taps each.
+The registers' 0.07 mW is switching on their output nets, which now carry
+longer chain wires. The third attempt is therefore to size the taps and
+clones to their loads at the tree stage, and to keep chain links within a
+gate group in place order; it needs a full pass (about 3.7 hours), which was
+not started in this session.
 
 9 Release run
 -------------

@@ -84,7 +84,10 @@ Open, and known weaknesses:
   SS) and the wires 3.4 pF more (500,852 against 484,644 um; the chains now
   follow clock roots and gate groups before place). A Vt swap of 1,582 cells
   on a copy of the final database gave 41.945 mW (runs/full_pass_6.rst,
-  section 8). Two attempts of three; the next is in the tree.
+  section 8). Two attempts of three. The macro clock taps (20 ``BUFx16f``
+  buffers, each driving one or two macro pins) and the merge gate's two
+  clones for the write clocks take 0.12 mW of the clock network's 0.14 mW;
+  the third attempt sizes them to their loads and needs a full pass.
 - Hold at FF is met by 1.8 ps (8.2 ps in 1.0.1), on a merge path into a
   bank's read-modify-write mask register. The hold repair after the last
   route acts only where an endpoint misses, so endpoints between 0 and the
@@ -164,7 +167,7 @@ targets, against 1.0.1, with the figures of the sixth full pass:
 | Verdict | SIGNOFF PASS | SIGNOFF PASS, empty pending list, `make targets` pass | met: SIGNOFF PASS, empty pending list, 0 of 5 targets failed |
 
 `make test` on clean clones of commits 2f03516 and a58f419 with an empty HOME passed (11
-steps, 0 failed, 13.5 minutes).
+steps, 0 failed, 13.5 and 14.4 minutes).
 
 ## Building and testing
 
