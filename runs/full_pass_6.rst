@@ -395,6 +395,15 @@ clones to their loads at the tree stage, and to keep chain links within a
 gate group in place order; it needs a full pass (about 3.7 hours), which was
 not started in this session.
 
+A first look at the tree stage only, on this pass's scan-stitched database
+(8 threads, the tree stage's placement estimates, not committed): with every
+tap a ``BUFx4_ASAP7_75t_L`` in place of the leaf driver's ``BUFx16f``, the
+write-combining clocks came 12 ps and the banks' read clocks 8 ps later at FF
+(mean 170.0 against 157.8 ps and 215.8 against 207.9 ps), and the tree stage
+inserted 2,107 hold buffers against 1,696, with setup +17.9 ps at SS (+3.1
+ps). A smaller tap therefore has to hang higher on the tree to keep its
+arrival, or the hold buffers take back what the tap saves.
+
 9 Release run
 -------------
 
