@@ -238,9 +238,13 @@ Outputs: setup +265.8 ps (func SS, ``axi_wdata[105]``), hold +40.9 ps (FF,
 over its limit; the worst slew is 294 ps at SS (limit 320 ps) and the worst
 load 17.6 fF at FF (limit 23.04 fF).
 
-The summary banks' read-address paths, the design's worst in 1.0.1 (+10.1 ps
-at SS, writer into ``g_bank[2]``), have +132.8 ps at SS in the census (flush
-into ``raddr_in``); the write-combining macros' write data have +29.1 ps.
+The design's worst path of 1.0.1 (+10.1 ps at SS) ran from the writer's
+``queue_read`` through a bank's read-address compare into
+``g_bank[2].flush_forward``, and the census of 1.0.1 gave the banks'
+``raddr_in`` pins +105.0 ps. Here the pins have +132.8 ps at SS (flush into
+``raddr_in``), the merge's worst incoming path is the flush's (+44.9 ps), and
+no writer-to-merge path is among the four worst of any endpoint; the
+write-combining macros' write data have +29.1 ps.
 
 7 Clock arrivals
 ----------------
