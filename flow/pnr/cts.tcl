@@ -566,21 +566,45 @@ proc distance {inst x y} {
     return [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
 }
 
-# Each macro clock pin gets a tap buffer of its own beside it, so that a
-# summary bank's write clock can move without its read clock. A tap is driven
-# from the net that feeds the leaf buffer of the nearest register on the same
-# gated clock, or from a net some levels above it, which clocks the pin
-# earlier: the write pins want 50 ps of hold against data launched from
-# registers that the tree clocks before the macros. The banks hang one level
-# below their gate, so their write clocks get a clone of the gate of their
-# own ("gate"), beside it at the root: hung on the gate's own net, the taps'
-# wires to a bank corner slowed the gate's edge, and the whole merge tree came
-# 38 ps later at SS at global route. A macro clock pin loads 25 fF, as much as
-# fifty flops, so it is never hung on a register's leaf net.
+# Each macro clock pin is fed on its own, so that a summary bank's write clock
+# can move without its read clock. A read or write-combining clock pin gets a
+# tap buffer beside it, driven from the net that feeds the leaf buffer of the
+# nearest register on the same gated clock, or from a net some levels above
+# it, which clocks the pin earlier: the write pins want 50 ps of hold against
+# data launched from registers that the tree clocks before the macros. The
+# banks' write clocks hang on a clone of their unit gate ("gate"), beside it at
+# the root: hung on the gate's own net, the taps' wires to a bank corner
+# slowed the gate's edge, and the whole merge tree came 38 ps later at SS at
+# global route. A macro clock pin loads 25 fF, as much as fifty flops, so it is
+# never hung on a register's leaf net.
+#
+# Each pin group names its level and its tap master: "leaf" copies the leaf
+# driver, a cell name sizes the tap to its one pin, and "none" hangs the pins
+# on the gate clone's own net, which carries nothing else. On the sixth full
+# pass every tap copied its leaf driver, a BUFx16f: the twenty took 0.38 mW at
+# TT, about 9 uW each inside the cell for one 25 fF pin. Looks at the tree
+# stage on that pass's scan-stitched database (8 threads, placement
+# estimates, workload activity at TT):
+#
+#   write, read, write-combining taps    hold buffers  setup SS  taps, clones  merge max SS
+#   x16f gate, x16f 0, x16f 1 (6th pass)        1,696   +3.1 ps      0.430 mW      298.6 ps
+#   none gate, x16f 0, x16f 1                  13,089       -          -             -
+#   x8 gate, x8 0, x8 1                         1,636  +19.2 ps      0.325 mW          -
+#   x4f gate, x4f 1, x4f 2                      1,340  +32.9 ps      0.297 mW      326.5 ps
+#   x4f gate, x4f 0, x4f 1                      1,671  +19.7 ps      0.294 mW      308.7 ps
+#   x4f gate, x8 0, x4f 2 (kept)                1,409  +19.2 ps      0.308 mW      306.6 ps
+#
+# Without taps the gate clone drives four bank corners through long wires and
+# the write clocks came so late that the write pins missed hold by 166 ps. The
+# read taps one level up hang on the merge gate's own net, whose wires to the
+# bank corners made the whole merge tree 29 ps later at SS. The
+# write-combining taps two levels up clock those macros 12 ps earlier at FF,
+# which their write data's hold wants, and the read taps stay on the leaf
+# feed with a BUFx8, 9 ps later than the BUFx16f at SS.
 set macro_tap_levels [env_or CTS_MACRO_LEVELS {
-    fakeram_256x128/clk     1
-    fakeregfile_128x64/rclk 0
-    fakeregfile_128x64/wclk gate
+    fakeram_256x128/clk     {2 BUFx4f_ASAP7_75t_L}
+    fakeregfile_128x64/rclk {0 BUFx8_ASAP7_75t_L}
+    fakeregfile_128x64/wclk {gate BUFx4f_ASAP7_75t_L}
 }]
 
 proc driver_of {net} {
@@ -613,7 +637,18 @@ dict for {name pins} $macro_clocks {
             puts stderr "Error: no tap level for macro clock pin group $pin_group"
             exit 1
         }
-        set limit [dict get $macro_tap_levels $pin_group]
+        lassign [dict get $macro_tap_levels $pin_group] limit tap_master
+        if {$tap_master eq "none" && $limit ne "gate"} {
+            puts stderr "Error: pin group $pin_group has no tap but does not hang on a gate clone"
+            exit 1
+        }
+        if {$tap_master ni {leaf none}} {
+            set master [$db findMaster $tap_master]
+            if {$master eq "NULL"} {
+                puts stderr "Error: no tap master $tap_master for pin group $pin_group"
+                exit 1
+            }
+        }
         set levels 0
         while {$limit eq "gate" || $levels < $limit} {
             set driver [driver_of $feed_net]
@@ -641,6 +676,12 @@ dict for {name pins} $macro_clocks {
             set feed_net [[$clone findITerm GCLK] getNet]
         }
 
+        set pin_name "[string map {\\ ""} $name]/[[$iterm getMTerm] getName]"
+        if {$tap_master eq "none"} {
+            $iterm connect $feed_net
+            puts $channel [format "%-52s %-34s %6d  %s" $pin_name [$feed_net getName] $levels "(none)"]
+            continue
+        }
         set buffer [odb::dbInst_create $block $master "macro_clock_buffer_$hung"]
         set macro_net [odb::dbNet_create $block "macro_clock_$hung"]
         $macro_net setSigType CLOCK
@@ -649,7 +690,7 @@ dict for {name pins} $macro_clocks {
         $iterm connect $macro_net
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
-        puts $channel [format "%-52s %-34s %6d  %s %s" "[string map {\\ ""} $name]/[[$iterm getMTerm] getName]" \
+        puts $channel [format "%-52s %-34s %6d  %s %s" $pin_name \
             [$feed_net getName] $levels [$buffer getName] [$master getName]]
         incr hung
     }
