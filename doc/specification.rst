@@ -585,17 +585,26 @@ read-address paths are the design's worst setup paths, stays where it was.
 
 .. table:: Table 13. Macro clock taps
 
-   ==========================  ==========================  ===========================================
-   Pin group                   Tap driven from             Reason
-   ==========================  ==========================  ===========================================
-   Summary bank ``rclk``       the net that feeds the      read-address setup (the worst setup paths)
-                               nearest register's leaf
-   Summary bank ``wclk``       a clone of the merge gate   write data, address and enable hold
+   ==========================  ==========================  =============  ===========================================
+   Pin group                   Tap driven from             Tap cell       Reason
+   ==========================  ==========================  =============  ===========================================
+   Summary bank ``rclk``       the net that feeds the      ``BUFx8``      read-address setup (the worst setup paths
+                               nearest register's leaf                    of release 1.0.1)
+   Summary bank ``wclk``       a clone of the merge gate   ``BUFx4f``     write data, address and enable hold
                                at the root, one for each
                                side (``..._macro``)
-   Write-combining ``clk``     one level above the         write data hold; its address setup keeps
-                               nearest register's leaf     its margin at one level
-   ==========================  ==========================  ===========================================
+   Write-combining ``clk``     two levels above the        ``BUFx4f``     write data hold; its address setup keeps
+                               nearest register's leaf                    its margin
+   ==========================  ==========================  =============  ===========================================
+
+Each tap drives one macro pin of 25 fF beside it, so it is sized to that
+pin: on the sixth full pass every tap copied the leaf driver
+(``BUFx16f``), and the twenty taps took 0.38 mW at TT, about 9 uW each
+inside the cell (runs/). The choice of cell and level was made at the tree stage (the
+clock-tree script gives the looks): hanging the bank write pins on the gate
+clone without taps made the write clocks so late that those pins missed
+hold by 166 ps, and read taps one level up loaded the merge gate's own net
+and made the whole merge tree 29 ps later at SS.
 
 Hung on the merge gate's own net, the write taps' wires to the bank corners
 slowed the gate's output edge, and the whole merge tree came 37 ps later at

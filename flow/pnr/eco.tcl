@@ -140,6 +140,102 @@ if {$repair eq "full"} {
     }
 }
 
+# Load pins over the slew limit on the extraction. repair_design judges a net
+# at its driver, and a long wire's far end can still be over the limit: on the
+# seventh full pass a BUFx5 89 um from its four loads left them at 369 ps at
+# SS on the first route's extraction (limit 320 ps) and untouched by this
+# repair, and sign-off's electrical check failed on them at 339 ps. Each such
+# net gets a buffer before those loads, half way from the driver to their
+# centre, so that each half carries about half the wire. The search uses the
+# same 10% margin as repair_design, by a design-wide limit set for the search
+# only (the kit's pins keep their own 320 ps limit).
+set load_slew_margin 0.9
+set load_slew_buffer BUFx4f_ASAP7_75t_L
+proc load_slew_pins {limit_ps} {
+    # Times are in the libraries' unit, ps, as the reports print them
+    set_max_transition $limit_ps [current_design]
+    set path [file join $::reports_dir ${::to_stage}_load_slews.rpt]
+    report_check_types -max_slew -violators > $path
+    set_max_transition 1e6 [current_design]
+    set pins {}
+    set channel [open $path]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+([0-9.]+)\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin limit]} {
+            if {$limit > $limit_ps + 0.01 || $limit < 0.5 * $limit_ps} {
+                puts stderr "Error: $path gives $pin a limit of $limit against $limit_ps set"
+                exit 1
+            }
+            lappend pins $pin
+        } elseif {![regexp {^(|max slew|Pin\s+Limit\s+Slew\s+Slack|-+)$} [string trim $line]]} {
+            puts stderr "Error: unparsed line in $path: $line"
+            exit 1
+        }
+    }
+    close $channel
+    return $pins
+}
+set slew_pins [load_slew_pins [expr {$load_slew_margin * 320}]]
+set slew_nets {}
+foreach pin_name $slew_pins {
+    # Output ports carry no slew limit of their own and are not mended here
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} { continue }
+    dict lappend slew_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set slew_buffers 0
+dict for {net_name loads} $slew_nets {
+    set net [$block findNet $net_name]
+    set driver_xy ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver_xy [$iterm getAvgXY] }
+    }
+    foreach bterm [$net getBTerms] {
+        if {$driver_xy eq "" && [$bterm getIoType] eq "INPUT"} {
+            set box [$bterm getBBox]
+            set driver_xy [list 1 [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+    }
+    if {$driver_xy eq "" || ![lindex $driver_xy 0]} {
+        puts stderr "Error: no driver location on net $net_name"
+        exit 1
+    }
+    lassign $driver_xy - driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    set load_iterms {}
+    foreach load $loads {
+        set iterm [$block findITerm [string map {\\ ""} [get_full_name $load]]]
+        if {$iterm eq "NULL"} {
+            puts stderr "Error: no pin [get_full_name $load] in the database"
+            exit 1
+        }
+        lappend load_iterms $iterm
+        lassign [$iterm getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {round(($driver_x + $sum_x / [llength $loads]) / 2.0)}]
+    set y [expr {round(($driver_y + $sum_y / [llength $loads]) / 2.0)}]
+    # Built in the database as the tree stage builds its taps (the resizer's
+    # insert_buffer crashed on this routed database)
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $load_slew_buffer] "load_slew_buffer_$slew_buffers"]
+    set new_net [odb::dbNet_create $block "load_slew_net_$slew_buffers"]
+    foreach iterm $load_iterms {
+        $iterm disconnect
+        $iterm connect $new_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $new_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set dbu [$block getDbUnitsPerMicron]
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    puts [format "Load slew: net %s, %d loads, buffer at (%.1f %.1f)" $net_name [llength $loads] $x $y]
+    incr slew_buffers
+}
+puts "Load slew buffers: $slew_buffers on [llength $slew_pins] pins over [expr {$load_slew_margin * 320}] ps"
+
 # Only new and resized cells move in legalization
 set held {}
 foreach inst [$block getInsts] {
