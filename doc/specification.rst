@@ -609,10 +609,13 @@ and made the whole merge tree 29 ps later at SS.
 Hung on the merge gate's own net, the write taps' wires to the bank corners
 slowed the gate's output edge, and the whole merge tree came 37 ps later at
 FF at the tree stage, so the write clocks get a gate clone of their own.
-Table 14 gives each pin group's arrival on the release 1.1 database (the
-insertion script, extracted, no derates) and the worst setup and hold slack
-of the paths into the group's pins, at SS and FF (``make hold_census``, the
-record of the sixth full pass in runs/). Every run reports them again.
+Table 14 gives each pin group's arrival (the insertion script, extracted, no
+derates) and the worst setup and hold slack of the paths into the group's
+pins, at SS and FF, on the database of the release 1.1 candidate, which was
+built with the earlier taps (``BUFx16f``, write-combining taps one level
+above the leaf feed; ``make hold_census``, the record of the sixth full pass
+in runs/). The record of the seventh full pass gives them for the taps of
+Table 13. Every run reports them again.
 
 .. table:: Table 14. Macro clock arrivals and worst slack, release 1.1 (ps)
 

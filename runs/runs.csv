@@ -46,3 +46,9 @@ hold_trial_5_eco_route,"trial 5 flow (commit 9149a4a)","routed repair, every wir
 full_pass_6_groute,"LANES=1, 57270 cells, commit 3f2834f from a clean clone","global route, estimate",-0.0283,-0.439,0.0005,0,,16149.1,full_pass_6.rst,1772,
 full_pass_6_final,"LANES=1, 57270 cells, commit 3f2834f from a clean clone (views of 5f14407)","make signoff to its end, signoff run --record",0.0253,0.000,0.0018,0,0 (signoff routing),16165.7,full_pass_6.rst,1959,65859
 power_attempt_2,"final database of full_pass_6 with 1582 LVT-to-RVT swaps (copy, not in the flow)","signoff run --only power,slack: 41.945 mW",0.0136,,0.0018,,,,full_pass_6.rst,1959,65859
+tree_taps_none,"scan-stitched database of full_pass_6; bank write pins on the gate clone without taps","tree stage only; hold -165.6 ps before repair, 13089 hold buffers, legalization failed",,,,,,,full_pass_7.rst,13089,
+tree_taps_x8,"scan-stitched database of full_pass_6; taps BUFx8 at the sixth pass's levels","tree stage only, estimate",0.0192,0.000,0.0080,,,16120.3,full_pass_7.rst,1636,
+tree_taps_x4f_up,"scan-stitched database of full_pass_6; taps BUFx4f, read one and write-combining two levels up","tree stage only, estimate",0.0329,0.000,0.0095,,,16097.4,full_pass_7.rst,1340,
+tree_taps_x4f,"scan-stitched database of full_pass_6; taps BUFx4f, write-combining one level up","tree stage only, estimate",0.0197,0.000,0.0080,,,16121.3,full_pass_7.rst,1671,
+full_pass_7_groute,"LANES=1, 57270 cells, commit 4bfc64e from a clean clone","global route, estimate",-0.0180,-0.143,-0.0086,0,,16139.2,full_pass_7.rst,1503,
+full_pass_7_final,"LANES=1, 57270 cells, commit 4bfc64e from a clean clone","make signoff to its end: SIGNOFF FAIL (electrical 4 pins at SS, rebuilt); power 41.851 mW",0.0157,0.000,0.0063,0,0 (signoff routing),16154.5,full_pass_7.rst,1667,65649

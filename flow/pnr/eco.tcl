@@ -140,11 +140,11 @@ if {$repair eq "full"} {
     }
 }
 
-# Load pins over the slew limit on the extraction. repair_design judges a net
-# at its driver, and a long wire's far end can still be over the limit: on the
-# seventh full pass a BUFx5 89 um from its four loads left them at 369 ps at
-# SS on the first route's extraction (limit 320 ps) and untouched by this
-# repair, and sign-off's electrical check failed on them at 339 ps. Each such
+# Load pins over the slew limit on the extraction. repair_design can pass over
+# a long wire whose far end is over the limit: on the seventh full pass a BUFx5
+# 89 um from its four loads left them at 369 ps at SS on the first route's
+# extraction (limit 320 ps), the repair left the net as it was, and
+# sign-off's electrical check failed on them at 339 ps. Each such
 # net gets a buffer before those loads, half way from the driver to their
 # centre, so that each half carries about half the wire. The search uses the
 # same 10% margin as repair_design, by a design-wide limit set for the search

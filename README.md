@@ -31,7 +31,11 @@ stage with `make signoff`, to its end, with nothing stopped, and whose first
 sign-off run failed only on the rebuilt views; with the views of commit
 5f14407 committed, `make signoff` was run again in the same clone, rebuilt no
 stage and ended SIGNOFF PASS (runs/signoff.csv). The flow at the head of
-`main` is the one that built it.
+`main` is not the one that built it: commit 4bfc64e sizes the macro clock
+taps and commit 0a5ee84 adds a far-end slew repair to the routed repairs.
+The seventh full pass (runs/full_pass_7.rst, a clean clone of 4bfc64e) met
+the power target but failed sign-off's electrical check on four pins, so
+the figures of this table stay those of the sixth pass.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -77,17 +81,18 @@ every sign-off group on the routed database. The RTL is frozen at commit
 
 Open, and known weaknesses:
 
-- Total power at TT is 41.96 mW against 41.94 mW in release 1.0.1, where
-  release 1.1 aims lower. The 6,826 fewer cells took 0.20 mW off the
-  combinational power, but the clock network took 0.14 mW more (its mean
-  arrival is 22 ps later, the packer's and writer's registers up to 329 ps at
-  SS) and the wires 3.4 pF more (500,852 against 484,644 um; the chains now
-  follow clock roots and gate groups before place). A Vt swap of 1,582 cells
-  on a copy of the final database gave 41.945 mW (runs/full_pass_6.rst,
-  section 8). Two attempts of three. The macro clock taps (20 ``BUFx16f``
-  buffers, each driving one or two macro pins) and the merge gate's two
-  clones for the write clocks take 0.12 mW of the clock network's 0.14 mW;
-  the third attempt sizes them to their loads and needs a full pass.
+- Total power at TT of the release 1.1 candidate is 41.96 mW against 41.94
+  mW in release 1.0.1, where release 1.1 aims lower (runs/full_pass_6.rst,
+  section 8: attempts 1 and 2). The third attempt, the macro clock taps
+  sized to their one pin (commit 4bfc64e), gave 41.851 mW on the seventh
+  full pass (runs/full_pass_7.rst, section 7), with 1,667 hold buffers,
+  insertion 319.5 ps at SS, setup +15.7 ps at SS and hold +6.3 ps at FF. That
+  pass's sign-off failed on `electrical` (four loads of one placement buffer's
+  long net at 335 to 339 ps at SS against 320 ps; the routed repair passed
+  over the net) and on `rebuilt` (the committed Liberty models are the
+  candidate's). The far-end slew repair of commit 0a5ee84 is meant to remove
+  the first; it has not yet run in a full pass, so release 1.1 is not yet
+  closed at the head of `main`.
 - Hold at FF is met by 1.8 ps (8.2 ps in 1.0.1), on a merge path into a
   bank's read-modify-write mask register. The hold repair after the last
   route acts only where an endpoint misses, so endpoints between 0 and the
@@ -162,12 +167,13 @@ targets, against 1.0.1, with the figures of the sixth full pass:
 | Register arrival spread at SS; per unit pair | 111.5 ps | reported, every kept offset named | 116.3 ps; unit pairs and the four kept offsets in runs/full_pass_6.rst section 7 |
 | Clock insertion, SS and FF | 301.4 / 214.1 ps | at most 350 ps | met: 329.0 / 227.1 ps |
 | Final cells; cell area | 72,685; 16,663.8 um2 with the macros (8,798.7 um2 of standard cells) | lower, reported | met: 65,859; 16,165.7 um2 (8,300.6 um2 of standard cells) |
-| Total power at TT; idle over workload | 41.94 mW; 8.53% | lower; at most 15% | power missed: 41.96 mW (two attempts, section "Status"); idle met: 8.59% |
+| Total power at TT; idle over workload | 41.94 mW; 8.53% | lower; at most 15% | power missed on the candidate: 41.96 mW (two attempts); the third attempt gave 41.85 mW on the seventh full pass, whose sign-off failed on slew (section "Status"); idle met: 8.59% |
 | Setup, func SS | +10.1 ps | met in every mode and corner | met: func +25.3 / +187.6 / +269.1 ps, shift +951.1 / +1,004.0 / +1,034.9 ps at SS / TT / FF |
 | Verdict | SIGNOFF PASS | SIGNOFF PASS, empty pending list, `make targets` pass | met: SIGNOFF PASS, empty pending list, 0 of 5 targets failed |
 
-`make test` on clean clones of commits 2f03516 and a58f419 with an empty HOME passed (11
-steps, 0 failed, 13.5 and 14.4 minutes).
+`make test` on clean clones of commits 2f03516, a58f419 and 4bfc64e with an empty HOME passed (11
+steps, 0 failed, 13.5, 14.4 and 11.5 minutes); later commits change the routed
+repair stage and records, which `make test` does not run.
 
 ## Building and testing
 
