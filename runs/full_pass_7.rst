@@ -255,17 +255,32 @@ release.
 8 Trial of the slew fix
 -----------------------
 
-The fix of section 3 was run on a copy of this pass's build (not built by
-make): the hold repair stage of commit 0a5ee84 on ``13_eco_route``, then the
-last detailed route, the route fix, the finish and ``signoff run --only
-electrical,slack,power,routing``. Its figures are given here when it ends;
-until then the fix has not been seen to route.
+The fix of section 3 was run on a copy of this pass's build, by hand and not
+by make, 8 threads: the hold repair stage of commit 0a5ee84 on
+``13_eco_route`` (4 load-slew buffers, 10 nets with new pins, setup repaired
+as in section 2), then the last detailed route (0 violations), the route fix
+(check: 801 markers, then 439), the finish, the GDS and ``signoff run --only
+electrical,slack,power,routing -j 8`` (12:26 to 13:59 UTC)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    SIGNOFF PARTIAL vanikoro_bin (not signed off): 4 passed
+
+The worst slew at SS is 284.2 ps (a chain link's SI pin) against 320 ps.
+Setup +17.7 ps at SS, hold +7.7 ps at FF, total power 41.855 mW at TT,
+504,067 um of wire. The whole sign-off, the census and the target scripts
+were not run on this copy, and the first routed repair's part of the fix
+(10 buffers on the first route's extraction, seen on a working copy) has
+not been routed; a full pass of the head from a clean clone is still needed.
 
 9 Open
 ------
 
-- The electrical failure of section 3; the fix is committed and needs a full
-  pass from a clean clone, then the views and the release run.
+- The electrical failure of section 3: the fix is committed and passed on
+  the trial of section 8; it needs a full pass from a clean clone, then the
+  views and the release run.
 - Hold at FF +6.3 ps, setup at SS +15.7 ps (packer slot data).
 - The input-port class (1,119 buffers) has no fix.
 - The routed repairs route every wire again (three detailed routes of 38 to

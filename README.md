@@ -91,8 +91,11 @@ Open, and known weaknesses:
   long net at 335 to 339 ps at SS against 320 ps; the routed repair passed
   over the net) and on `rebuilt` (the committed Liberty models are the
   candidate's). The far-end slew repair of commit 0a5ee84 is meant to remove
-  the first; it has not yet run in a full pass, so release 1.1 is not yet
-  closed at the head of `main`.
+  the first: on a copy of the seventh pass from its second route, by hand,
+  sign-off's electrical, slack, power and routing groups passed (worst slew
+  284.2 ps at SS, 41.855 mW; runs/full_pass_7.rst, section 8). It has not yet
+  run in a full pass from a clean clone, so release 1.1 is not yet closed at
+  the head of `main`.
 - Hold at FF is met by 1.8 ps (8.2 ps in 1.0.1), on a merge path into a
   bank's read-modify-write mask register. The hold repair after the last
   route acts only where an endpoint misses, so endpoints between 0 and the
