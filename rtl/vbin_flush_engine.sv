@@ -170,11 +170,22 @@ module vbin_flush_engine (
   logic [39:6] summary_base1;
   logic        slot;
 
+  // The packer's space and drop terms read stream_lines in every cycle,
+  // before the first start too, and its busy flag drives the packer gate
+  // enable, so stream_lines resets to the register's reset value. The other
+  // captured values are read only after a start.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      stream_lines <= '0;
+    end else if (start) begin
+      stream_lines <= cfg_stream_lines;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start) begin
       screen_last_col <= cfg_last_col;
       screen_last_row <= cfg_last_row;
-      stream_lines    <= cfg_stream_lines;
       stream_base0    <= cfg_stream_base0;
       stream_base1    <= cfg_stream_base1;
       summary_base0   <= cfg_summary_base0;
