@@ -1,6 +1,11 @@
 // =============================================================================
 // four_state_sim.sv: unknown-state check of the netlist after reset
 // =============================================================================
+// Flops and memories start unknown. After both resets the block is
+// configured over APB and runs BATCHES batches of mixed primitives, with an
+// AXI slave that holds AWREADY and WREADY low in some cycles and a done
+// consumer that is always ready. Every control output is sampled in every
+// core cycle from reset release to the end.
 
 `timescale 1ns/1ps
 
@@ -10,7 +15,9 @@ module four_state_sim;
   localparam real APB_PERIOD   = 10.0;
   localparam real RESET_START  = 23.0;
   localparam real RESET_LENGTH = 50.0;
-  localparam int  CHECK_CYCLES = 400;
+  localparam int  BATCHES      = 2;
+  localparam int  CYCLE_LIMIT  = 8000;
+  localparam int  TAIL_CYCLES  = 200;
 
   logic         core_clk;
   logic         apb_pclk;
@@ -188,12 +195,175 @@ module four_state_sim;
     checks++;
   endtask
 
+  // ===========================================================================
+  // Traffic after reset
+  // ===========================================================================
+
+  localparam logic [11:0] CTRL             = 12'h000;
+  localparam logic [11:0] SCREEN           = 12'h008;
+  localparam logic [11:0] STREAM_LINES     = 12'h00C;
+  localparam logic [11:0] STREAM_BASE0_LO  = 12'h010;
+  localparam logic [11:0] STREAM_BASE0_HI  = 12'h014;
+  localparam logic [11:0] STREAM_BASE1_LO  = 12'h018;
+  localparam logic [11:0] STREAM_BASE1_HI  = 12'h01C;
+  localparam logic [11:0] SUMMARY_BASE0_LO = 12'h020;
+  localparam logic [11:0] SUMMARY_BASE0_HI = 12'h024;
+  localparam logic [11:0] SUMMARY_BASE1_LO = 12'h028;
+  localparam logic [11:0] SUMMARY_BASE1_HI = 12'h02C;
+
+  bit traffic_started;
+  bit out_of_time;
+  int stimulus_errors;
+  int prims_taken;
+  int aw_count;
+  int wlast_count;
+  int b_count;
+  int done_count;
+
+  // Inputs change at the falling edge of their clock, and a handshake is
+  // judged on outputs sampled 0.4 periods later, before the rising edge.
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic ready;
+    int   waits;
+    @(negedge apb_pclk);
+    apb_psel    = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b1;
+    apb_paddr   = address;
+    apb_pwdata  = data;
+    @(negedge apb_pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      #(APB_PERIOD * 0.4);
+      ready = apb_pready;
+      @(posedge apb_pclk);
+      if (ready === 1'b1)
+        break;
+      waits++;
+      if (waits > 64 || out_of_time) begin
+        $display("STIMULUS APB write of 0x%03h not completed at %0.3f ns", address, $realtime);
+        stimulus_errors++;
+        break;
+      end
+      @(negedge apb_pclk);
+    end
+    @(negedge apb_pclk);
+    apb_psel    = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite  = 1'b0;
+  endtask
+
+  task automatic send_prim(input logic [255:0] prim);
+    logic ready;
+    @(negedge core_clk);
+    prim_valid = 1'b1;
+    prim_data  = prim;
+    forever begin
+      #(CORE_PERIOD * 0.4);
+      ready = prim_ready;
+      @(posedge core_clk);
+      if (ready === 1'b1) begin
+        prims_taken++;
+        break;
+      end
+      if (out_of_time) begin
+        $display("STIMULUS primitive %0d not taken at %0.3f ns", prim[249:240], $realtime);
+        stimulus_errors++;
+        break;
+      end
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    prim_valid = 1'b0;
+  endtask
+
+  // A box primitive with zero edge functions covers every tile of its box
+  function automatic logic [255:0] box(input int col_first, input int row_first,
+                                       input int col_last, input int row_last,
+                                       input int index, input bit last_in_batch);
+    logic [255:0] prim = '0;
+    prim[221:216] = 6'(col_first);
+    prim[227:222] = 6'(row_first);
+    prim[233:228] = 6'(col_last);
+    prim[239:234] = 6'(row_last);
+    prim[249:240] = 10'(index);
+    prim[250]     = last_in_batch;
+    return prim;
+  endfunction
+
+  // One tile, a box across group borders, a box of nine groups (two
+  // packets), an empty box and a box clipped by the screen
+  task automatic send_batch(input int batch);
+    int base = 16 * batch;
+    send_prim(box(3, 2, 3, 2, base + 0, 1'b0));
+    send_prim(box(6, 5, 9, 10, base + 1, 1'b0));
+    send_prim(box(0, 0, 20, 20, base + 2, 1'b0));
+    send_prim(box(12, 12, 11, 12, base + 3, 1'b0));
+    send_prim(box(28, 1, 40, 4, base + 5, 1'b1));
+  endtask
+
+  initial begin
+    #(RESET_START + RESET_LENGTH);
+    apb_write(SCREEN, {18'h0, 6'd23, 2'b00, 6'd31});
+    apb_write(STREAM_LINES, 32'd64);
+    apb_write(STREAM_BASE0_LO, 32'h0001_0000);
+    apb_write(STREAM_BASE0_HI, 32'h0000_0000);
+    apb_write(STREAM_BASE1_LO, 32'h0002_0000);
+    apb_write(STREAM_BASE1_HI, 32'h0000_0000);
+    apb_write(SUMMARY_BASE0_LO, 32'h0003_0000);
+    apb_write(SUMMARY_BASE0_HI, 32'h0000_0000);
+    apb_write(SUMMARY_BASE1_LO, 32'h0004_0000);
+    apb_write(SUMMARY_BASE1_HI, 32'h0000_0000);
+    apb_write(CTRL, 32'h1);
+    traffic_started = 1'b1;
+    for (int batch = 0; batch < BATCHES; batch++)
+      send_batch(batch);
+  end
+
+  // AXI slave: AWREADY low in one cycle in five and WREADY in one in three,
+  // one OKAY response for each burst whose address and last beat have both
+  // been taken. Done consumer always ready.
+  initial begin
+    int cycle;
+    cycle = 0;
+    #(RESET_START + RESET_LENGTH);
+    forever begin
+      @(negedge core_clk);
+      cycle++;
+      axi_awready = (cycle % 5 != 0);
+      axi_wready  = (cycle % 3 != 0);
+      axi_bvalid  = (aw_count > b_count) && (wlast_count > b_count);
+      #(CORE_PERIOD * 0.4);
+      if (axi_awvalid === 1'b1 && axi_awready)
+        aw_count++;
+      if (axi_wvalid === 1'b1 && axi_wready && axi_wlast === 1'b1)
+        wlast_count++;
+      if (axi_bvalid && axi_bready === 1'b1)
+        b_count++;
+      if (done_valid === 1'b1 && done_ready)
+        done_count++;
+    end
+  end
+
+  // ===========================================================================
+  // Checks and verdict
+  // ===========================================================================
+
   initial begin
     int failed;
+    int tail;
     #(RESET_START + RESET_LENGTH);
-    for (int cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
+    tail = 0;
+    while (tail < TAIL_CYCLES) begin
       @(negedge core_clk);
       check_controls();
+      if (done_count >= BATCHES)
+        tail++;
+      if (checks >= CYCLE_LIMIT) begin
+        out_of_time = 1'b1;
+        break;
+      end
     end
 
     failed = 0;
@@ -210,11 +380,22 @@ module four_state_sim;
         failed++;
       end
     end
+    $display("traffic: %0d primitives taken, %0d bursts, %0d last beats, %0d responses, %0d of %0d batches done",
+             prims_taken, aw_count, wlast_count, b_count, done_count, BATCHES);
+    if (done_count < BATCHES) begin
+      $display("INCOMPLETE %0d of %0d batches done in %0d cycles", done_count, BATCHES, checks);
+      failed++;
+    end
+    if (done_count > BATCHES) begin
+      $display("INCOMPLETE %0d done handshakes for %0d batches", done_count, BATCHES);
+      failed++;
+    end
+    failed += stimulus_errors;
     if (failed == 0)
-      $display("four_state_sim: PASS (%0d controls known over %0d cycles after reset, %0d unit gates open in reset)",
-               CONTROLS, CHECK_CYCLES, UNIT_GATES);
+      $display("four_state_sim: PASS (%0d controls known over %0d cycles after reset and %0d batches, %0d unit gates open in reset)",
+               CONTROLS, checks, BATCHES, UNIT_GATES);
     else
-      $display("four_state_sim: FAIL (%0d unknown controls or closed gates)", failed);
+      $display("four_state_sim: FAIL (%0d unknown controls, closed gates, stimulus errors or missing batches)", failed);
     $finish;
   end
 
