@@ -42,11 +42,14 @@ if {$macro_count != 12} {
     exit 1
 }
 
-# Height in whole row pairs and width in whole 0.432 um steps, so that the
-# rounding moves the utilization by well under a tenth of a percent.
-set core_area   [expr {($cell_area + $macro_area) / $core_utilization}]
-set core_width  [expr {round(sqrt($core_area * $core_aspect) / 0.432) * 0.432}]
-set core_height [expr {round($core_area / $core_width / 0.54) * 0.54}]
+# Sizing rule: height in whole row pairs and width in whole 0.432 um steps,
+# so that the rounding moves the utilization by well under a tenth of a
+# percent. The frozen outline is the rule's result at RTL freeze.
+set sized_area   [expr {($cell_area + $macro_area) / $core_utilization}]
+set sized_width  [expr {round(sqrt($sized_area * $core_aspect) / 0.432) * 0.432}]
+set sized_height [expr {round($sized_area / $sized_width / 0.54) * 0.54}]
+set core_width   $frozen_core_width
+set core_height  $frozen_core_height
 
 set die_width  [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
@@ -67,6 +70,8 @@ set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)
 set channel [open [file join $reports_dir floorplan.rpt] w]
 puts $channel [format "%-22s %12.3f" "cell area (um2)"  $cell_area]
 puts $channel [format "%-22s %12.3f" "macro area (um2)" $macro_area]
+puts $channel [format "%-22s %12.3f" "sized width (um)" $sized_width]
+puts $channel [format "%-22s %12.3f" "sized height (um)" $sized_height]
 puts $channel [format "%-22s %12.3f" "core width (um)"  $core_width]
 puts $channel [format "%-22s %12.3f" "core height (um)" $core_height]
 puts $channel [format "%-22s %12.3f" "die width (um)"   $die_width]

@@ -16,6 +16,13 @@ set core_utilization     0.54
 set core_aspect          1.3
 set place_site           asap7sc7p5t
 
+# The outline is fixed at RTL freeze. The sizing rule of the floorplan stage
+# (utilization and aspect above) gave this core from the netlist synthesized
+# at freeze, 7,002.1 um2 of cells (specification, section 11, Table 16). The
+# stage still reports what the rule gives for the current netlist.
+set frozen_core_width    189.216
+set frozen_core_height   145.260
+
 # 2.16 um is the least common multiple of the row (0.27), the M2 followpin
 # pitch (0.54) and the M4 track (0.048), so rows, rails and macro pins line up
 # with a macro placed flush with the core's bottom edge.
