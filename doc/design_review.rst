@@ -170,9 +170,10 @@ each with its settlement in the specification.
        ENABLE high through its synchronizer. A batch that starts in the next
        core cycles captures default or half-cleared bases.
      - High
-     - ENABLE is cleared by the synchronized APB reset and the other registers
-       by a reset stretched two pclk cycles. The core sees ENABLE low within
-       three core cycles, long before the bases change.
+     - ENABLE is cleared by the synchronized APB reset, on the first pclk
+       edge, and the other registers by a reset stretched two pclk cycles.
+       The core sees ENABLE low within one pclk period and three core cycles
+       of the fall, two pclk periods before the bases change.
      - ``+test=apb_reset``, with a sweep of the reset across a batch start
      - passed
    * - c
@@ -182,7 +183,8 @@ each with its settlement in the specification.
      - Medium
      - IDLE is a disable acknowledgement. It reads 1 only when the core's
        synchronized ENABLE is 0 and no batch, flush or AXI write is in
-       progress, and it reads 0 while the block is enabled.
+       progress, and it reads 0 while the block is enabled, apart from a
+       window after a core reset (interface, section 5).
      - ``+test=registers``
      - passed
    * - d

@@ -181,7 +181,8 @@ clock pin should take the mean arrival, which sets the port budgets.
 
 Each domain has its own active-low reset, ``core_rst_n`` for the core and
 ``apb_presetn`` for the register file. Either may be asserted at any time,
-asynchronously to both clocks. Inside the block each passes a two-flop
+asynchronously to both clocks, and stays low for at least one period of its
+domain's clock. Inside the block each passes a two-flop
 synchronizer, which asserts the domain's reset at once and releases it on the
 second rising edge of the domain's clock after the port rises. No port accepts
 a transfer while the logic behind it is in reset.
@@ -192,8 +193,8 @@ release the summary banks are cleared in 128 cycles, and ``prim_ready`` stays
 0 until then, so a primitive offered in the first cycle after release waits.
 The next primitive starts batch 0 in slot 0.
 
-An APB reset alone clears ENABLE at once and the other registers two pclk
-cycles later. A batch in progress completes with its captured configuration
+An APB reset alone clears ENABLE on the first pclk edge and the other
+registers two pclk cycles later. A batch in progress completes with its captured configuration
 and offers its done, and no further batch starts until ENABLE is written to 1.
 ``apb_pready`` stays 0 until the stretched reset ends, so an access in the
 first cycle after release waits and then completes. The ports during each
@@ -264,9 +265,11 @@ The done consumer releases a slot by completing the done handshake, and it
 completes the handshake only when it has finished with the slot's data. A
 consumer that holds ``done_ready`` low stalls the block after one more batch.
 
-Software keeps the stream and summary regions of both slots apart, changes the
-configuration only while ENABLE is 0 and IDLE reads 1, and ends each batch
-within 1,024 primitives.
+Software must keep the stream and summary regions of each slot apart. Where
+the regions of the two slots overlap, memory holds the later batch's data
+(Vanikoro-BIN interface, Table 3). Software changes the configuration only
+while ENABLE is 0 and IDLE reads 1, and ends each batch within 1,024
+primitives.
 
 9 Power
 =======

@@ -108,8 +108,9 @@ Table 2 gives the limits of the master.
    ==============================================  ==========================================
    Item                                            Value
    ==============================================  ==========================================
-   ``axi_bready``                                  1 whenever the core is out of reset
-   Bursts taken whose beats are not all sent       4 at most
+   ``axi_bready``                                  1 from the third rising edge of
+                                                   ``core_clk`` after ``core_rst_n`` rises
+   Bursts taken whose beats are not all sent       5 at most
    Bursts taken that await their B response        255 at most
    ==============================================  ==========================================
 
@@ -130,7 +131,8 @@ because flush bursts win the AW arbitration.
 ================
 
 When all bursts of a batch have their B responses, ``done_valid`` rises with the
-payload. ``done_valid`` and the payload stay unchanged until the rising edge
+payload, on the second rising edge of ``core_clk`` after the last B response,
+or on the edge after the previous done handshake if that comes later. ``done_valid`` and the payload stay unchanged until the rising edge
 at which ``done_ready`` is 1, which completes the handshake. ``done_ready``
 may be 1 before ``done_valid`` rises, and the handshake then completes on the
 first edge with ``done_valid`` at 1. ``done_ready`` is ignored while
@@ -154,12 +156,23 @@ that is not word-aligned, reads 0, ignores a write and asserts
 ``apb_pslverr``. A write to STATUS is also ignored with ``apb_pslverr``.
 
 A register reads back its written value at once. STATUS passes synchronizers
-(specification, section 7), so IDLE reads 0 from the third pclk period after
-ENABLE is written to 1, and BATCHES reaches a new count within three pclk
-periods of the handshake that completes it. IDLE does not wait for the done
-handshake of a finished batch. Neither IDLE nor BATCHES is specified while
-``core_rst_n`` is asserted or for three pclk periods after it falls, because
-the core reset clears several bits of the Gray-coded count in one edge.
+(specification, section 7). The core sees a write to ENABLE on the second or
+third rising edge of ``core_clk`` after it. The idle state changes one
+``core_clk`` edge later, or on the second ``core_clk`` edge after the last B
+response, and every STATUS read whose setup phase begins at or after the
+second rising edge of ``apb_pclk`` that follows that ``core_clk`` edge by
+0.5 ns or more shows it. IDLE therefore reads 0 in every read whose setup
+phase begins at or after the second ``apb_pclk`` edge after ENABLE is written
+to 1. IDLE does not wait for the done handshake of a finished batch. Every
+STATUS read whose setup phase begins three pclk periods or more after the done
+handshake returns the new count, and a read set up earlier returns the old or
+the new count.
+
+IDLE is not specified while ``core_rst_n`` is asserted or for three pclk
+periods after it falls. BATCHES reads no specified value from ``core_rst_n``
+falling until three pclk periods later, because the core reset clears several
+bits of the Gray-coded count in one edge, and 0 after that until the next done
+handshake.
 
 A core reset clears the idle state. With ENABLE at 0 the idle state is set
 again on the third rising edge of ``core_clk`` after ``core_rst_n`` rises, two
@@ -167,7 +180,9 @@ edges for the reset synchronizer and one for the idle register. After a core
 reset of at least three pclk periods, every STATUS read whose setup phase
 begins at or after the second rising edge of ``apb_pclk`` that follows that
 ``core_clk`` edge by 0.5 ns or more returns IDLE = 1, until ENABLE is written
-to 1. The 0.5 ns covers the first flip-flop of the synchronizer.
+to 1. The 0.5 ns covers the first flip-flop of the synchronizer. With ENABLE
+at 1, IDLE is not specified for three pclk periods after ``core_rst_n`` rises,
+because the core's synchronized ENABLE restarts at 0.
 
 6 Shared resources and ordering
 ===============================
@@ -247,8 +262,9 @@ ends. The domain behaviour is given in the specification, section 10.2.
      - ``done_valid`` falls and the handshake is lost. The done consumer is
        reset with ``core_rst_n``. BATCHES reads 0 afterwards.
    * - Primitive offered from the first cycle after ``core_rst_n`` rises
-     - ``prim_ready`` stays 0 until the bank clear ends, at least 128 cycles
-       after the synchronized reset releases. The primitive is then taken and
+     - ``prim_ready`` stays 0 until the bank clear ends, and rises on the
+       131st rising edge of ``core_clk`` after ``core_rst_n`` rises. The
+       primitive is then taken and
        starts batch 0 in slot 0 with the configuration held in the APB
        registers, which the core reset does not change.
    * - APB access during a core reset
@@ -256,13 +272,18 @@ ends. The domain behaviour is given in the specification, section 10.2.
        specified value from ``core_rst_n`` falling until three pclk periods
        later.
    * - ``apb_presetn`` low during a batch
-     - ENABLE is cleared at once and the other registers two pclk cycles later.
+     - ENABLE is cleared on the first pclk edge and the other registers two
+       pclk cycles later.
        The batch completes with its captured configuration, and its done is
        offered. No further batch starts until ENABLE is written to 1.
    * - ``apb_presetn`` low during an APB access
      - ``apb_pready`` is 0 from the next pclk edge. The access waits, and
        completes once the stretched reset ends if the requester still holds
-       it.
+       it. An access whose access phase ends on the first ``apb_pclk`` edge
+       after ``apb_presetn`` falls, where ``apb_pready`` is still the
+       registered 1, completes there as an access made before the reset: a
+       write is then cleared by the reset, and a read returns the value from
+       before it.
    * - APB access in the first cycle after ``apb_presetn`` rises
      - ``apb_pready`` stays 0 until the stretched reset ends, two pclk cycles
        after the synchronized reset. The access then completes, and a written

@@ -23,8 +23,9 @@ handshake announces the batch.
 The block is one flat level, ``vanikoro_bin``, implemented on ASAP7 with RVT
 and LVT cells only. No SLVT cell is used. The core runs at 900 MHz (1.111 ns)
 on ``core_clk``, and the register file runs on ``apb_pclk`` at 100 MHz,
-asynchronous to the core. The synthesized block holds 53,321 logic cells and
-12 SRAM macros. Synthesis uses OpenROAD-flow-scripts, and the stages from
+asynchronous to the core. The synthesized block holds 52,959 logic cells and
+12 SRAM macros (53,476 logic cells at RTL freeze, which set the outline of
+section 11). Synthesis uses OpenROAD-flow-scripts, and the stages from
 floorplan to GDS are the project's Tcl scripts.
 
 The screen is up to 2048x2048 pixels, which is 64x64 tiles or 8x8 tile groups
@@ -46,9 +47,9 @@ lists the units. Each module has the ``vbin_`` prefix and one file.
    ===================  ===============================  ==================================================
    Group walker         ``vbin_prim_in``,                Two-entry skid buffer with a registered
                         ``vbin_group_walker``            ``prim_ready``. Clips the box to the screen,
-                                                         walks its groups in raster order, LANES groups a
-                                                         cycle, and computes the edge values at each group
-                                                         origin.
+                                                         walks its groups in raster order, up to LANES
+                                                         groups of one primitive a cycle (section 8), and
+                                                         computes the edge values at each group origin.
    Coverage lanes       ``vbin_coverage_lane`` x LANES   Four stages (section 1.1) from the group's edge
                                                          values to its 64-bit mask and empty flag.
    Stream packer        ``vbin_stream_packer``           Packets, line assembly, write-combining buffer,
@@ -163,8 +164,9 @@ or not.
 
 The stream of a batch is a sequence of 64-bit words, and word w lies at byte
 offset 8*w from the slot's stream base. A primitive with N non-empty groups is
-written as ceil(N/8) packets. Each packet is a header word followed by one to
-eight mask words, with the groups in walk order. A primitive with N = 0 writes
+written as ceil(N/8) packets, each of eight masks but the last. Each packet is
+a header word followed by one to eight mask words, with the groups in walk
+order. A primitive with N = 0 writes
 nothing. The packets of one primitive are contiguous, and primitives appear in
 arrival order. Table 5 gives the header.
 
@@ -356,12 +358,14 @@ gives the map. Unused bits read 0.
 
 Bases are 64-byte aligned, so bits 5:0 of the LO registers read 0. The stream
 region of slot s is STREAM_LINES lines from STREAM_BASEs, and its summary
-region is 8,320 bytes from SUMMARY_BASEs. Software must keep the four regions
-apart.
+region is 8,320 bytes from SUMMARY_BASEs. Software must keep the stream and
+summary regions of each slot apart. Where the regions of the two slots overlap,
+memory holds the later batch's data (interface, Table 3).
 
 IDLE is a disable acknowledgement. It reads 1 when the synchronized ENABLE in
 the core is 0 and no batch, flush or AXI write is in progress, and it reads 0
-during enabled operation. A finished batch that only waits for its done
+during enabled operation, apart from a window after a core reset (interface,
+section 5). A finished batch that only waits for its done
 handshake does not hold IDLE at 0. BATCHES is the number of completed done
 handshakes since core reset, modulo 65,536, and it crosses to the APB domain in
 Gray code. Both fields pass two-flop synchronizers, so a read shows the core
@@ -375,9 +379,13 @@ pclk periods before that start, and the captured value is undefined otherwise.
 8 Throughput
 ============
 
-The walker issues one group a cycle, which is the sustained rate of the block.
-A primitive takes one cycle for each group of its clipped box and at least one
-cycle, so only single-group primitives pass at one primitive a cycle.
+With one lane the walker issues one group a cycle, which is the sustained rate
+of the block. A primitive takes one cycle for each group of its clipped box and
+at least one cycle, so only single-group primitives pass at one primitive a
+cycle. With two or three lanes the walker issues in each cycle the next groups
+of one primitive in walk order, up to LANES of them, and stops before a group
+whose bank an earlier group of that cycle uses; a primitive takes at least one
+cycle.
 
 The throughput figure is the mean number of core cycles per batch over the
 last four of at least eight batches. Each batch holds 1,024 primitives of two
@@ -400,9 +408,12 @@ payload is accepted at once. The testbench prints the figure as
 
 The flush and the cycles around it must stall the walker for at most 300
 cycles. The workload run of the sign-off bench check measured 2,325 cycles per
-batch, 23 below the limit. Two lanes would take 1,324 cycles (one primitive a
-cycle), and the sign-off limit is the one-lane rate, 2,348 cycles. The next batch waits for the last B response of the one before,
-so the latency of a real fabric adds to the batch time once per batch.
+batch, 23 below the limit. With two or three lanes a primitive of up to two
+groups takes one cycle, and the limit is 1,324 cycles (one primitive a cycle
+and a flush of at most 300). The block has one lane, so the sign-off limit is
+the one-lane rate, 2,348 cycles. The next batch waits for the last B response
+of the one before, so the latency of a real fabric adds to the batch time once
+per batch.
 
 9 Memories
 ==========
@@ -492,9 +503,12 @@ Each domain has an asynchronous reset, which passes a two-flop reset
 synchronizer in that domain (``vbin_reset_sync``). The synchronized reset
 asserts at once and releases on the second clock edge. The two flip-flops of
 each synchronizer are set asynchronously while the reset port is low, and they
-are the only flip-flops with an asynchronous input. The other flip-flops
-reset synchronously, because no ASAP7 scan flip-flop has an asynchronous
-reset. Each unit clock gate is forced open while the domain's synchronized
+are the only flip-flops with an asynchronous input. The other flip-flops that
+have a reset reset synchronously, because no ASAP7 scan flip-flop has an
+asynchronous reset. A flip-flop without a reset holds data that is read only
+behind a valid flag that resets or after a batch start, so no value that reset
+leaves unknown reaches a clock-gate enable or a control output; the four-state
+simulation runs two batches after reset to check this. Each unit clock gate is forced open while the domain's synchronized
 reset is asserted, so that the reset reaches the flip-flops behind it.
 
 A core reset alone (``core_rst_n``) returns all core state to reset. The batch
@@ -508,9 +522,10 @@ primitive after a core reset starts a new batch.
 An APB reset alone (``apb_presetn``) clears CTRL.ENABLE with the synchronized
 reset. The other registers are cleared by a stretched reset, which asserts two
 pclk cycles after the synchronized reset and releases two pclk cycles after
-it. The core sees ENABLE low within three core cycles (3.3 ns), while the other
-registers change at least two pclk periods (20 ns) later, so no batch captures
-default or half-cleared bases. A batch in progress finishes with its captured
+it. CTRL.ENABLE clears on the first rising edge of ``apb_pclk`` after
+``apb_presetn`` falls, and the core sees it low within one pclk period and
+three core cycles (13.3 ns) of the fall. The other registers change two pclk
+periods after ENABLE, so no batch captures default or half-cleared bases. A batch in progress finishes with its captured
 configuration, and no new batch starts while ENABLE is 0. ``apb_pready`` is low
 while either reset is asserted, so an access in the first cycles after
 ``apb_presetn`` rises waits and then completes. STATUS shows the core state
@@ -717,26 +732,27 @@ The outline is a rectangle at 1.3:1, wider than tall, with a starting
 utilization of 54%. The core area is the standard-cell area of the synthesized
 netlist plus the macro area (LEF outlines), divided by 0.54. The floorplan
 stage rounds the width to whole 0.432 um steps and the height to whole 0.54 um
-row pairs. Table 16 derives the outline from the one-lane synthesis, and the
-floorplan stage reports the same figures. The outline becomes fixed at RTL
-freeze.
+row pairs. Table 16 derives the outline from the netlist synthesized at RTL
+freeze, as the floorplan stage reported it. The outline is fixed since then:
+the floorplan stage sets this core and reports what the rule gives for the
+current netlist, whose 6,935.4 um2 of cells fill 53.85% of it.
 
 .. table:: Table 16. Outline
 
    ============================================  ======================
    Item                                          Value
    ============================================  ======================
-   Standard cells, synthesized                   6,961.7 um2
+   Standard cells, synthesized at RTL freeze     7,002.1 um2
    Write-combining macros, 4 x 16.72 x 84.0      5,617.9 um2
    Summary banks, 8 x 8.36 x 33.6                2,247.2 um2
-   Cells and macros                              14,826.8 um2
-   Core at 54%                                   27,457 um2
-   Core width, sqrt(27,457 x 1.3), rounded       188.784 um
+   Cells and macros                              14,867.2 um2
+   Core at 54%                                   27,532 um2
+   Core width, sqrt(27,532 x 1.3), rounded       189.216 um
    Core height, rounded                          145.260 um
-   Aspect                                        1.2996
-   Starting utilization                          54.07%
+   Aspect                                        1.3026
+   Starting utilization                          54.09%
    Core-to-die margin                            4.32 um
-   Die                                           197.424 x 153.900 um
+   Die                                           197.856 x 153.900 um
    ============================================  ======================
 
 The margin is twice 2.16 um, which is the least common multiple of the row
@@ -755,8 +771,8 @@ side by side, in chain order.
    ======  ====================================================  =====  ==================  ==============
    Edge    Ports                                                 Pins   Span (um)           Tracks per pin
    ======  ====================================================  =====  ==================  ==============
-   North   ``prim_*``                                            258    0 to 197.424        16
-   South   ``axi_*``                                             313    34.280 to 162.864   8.6
+   North   ``prim_*``                                            258    0 to 197.856        16
+   South   ``axi_*``                                             313    34.280 to 163.296   8.6
    West    ``apb_*``, ``done_*``, ``scan_*``, clocks and resets  144    78.000 to 153.900   11
    East    none                                                  0
    ======  ====================================================  =====  ==================  ==============
@@ -771,34 +787,36 @@ banks stand at the south-west (banks 0 to 3) and south-east (banks 4 to 7)
 corners, each corner a stack of two facing pairs. A write-combining channel is
 at least 14.688 um wide and a summary channel at least 10.8 um, and every macro
 has a 2.16 um halo. Table 18 gives the placement made by the macro stage of
-the flow. The write-combining macros reach 88.32 um from the south edge of the
-die, and the lane fills the north half.
+the flow. The write-combining macros stand one band (17.28 um) above the
+core's bottom edge, which keeps rows under them for the AXI port registers
+and the routes to the south pins, and reach 105.60 um from the south edge of
+the die. The lane fills the north half.
 
 .. table:: Table 18. Macro placement, lower-left corner in die coordinates
 
    ==========================================  ===========  ==================  ==========
    Macros                                      Orientation  x (um)              y (um)
    ==========================================  ===========  ==================  ==========
-   Write-combining, pair 0, macro 0            MY           48.384              4.320
-   Write-combining, pair 0, macro 1            R0           79.920              4.320
-   Write-combining, pair 1, macro 2            MY           101.088             4.320
-   Write-combining, pair 1, macro 3            R0           132.624             4.320
+   Write-combining, pair 0, macro 0            MY           48.384              21.600
+   Write-combining, pair 0, macro 1            R0           79.920              21.600
+   Write-combining, pair 1, macro 2            MY           101.088             21.600
+   Write-combining, pair 1, macro 3            R0           132.624             21.600
    Summary banks 0 and 1                       MY, R0       4.320, 23.760       4.320
    Summary banks 2 and 3                       MY, R0       4.320, 23.760       42.240
-   Summary banks 4 and 5                       MY, R0       165.024, 184.464    4.320
-   Summary banks 6 and 7                       MY, R0       165.024, 184.464    42.240
+   Summary banks 4 and 5                       MY, R0       165.456, 184.896    4.320
+   Summary banks 6 and 7                       MY, R0       165.456, 184.896    42.240
    ==========================================  ===========  ==================  ==========
 
 ::
 
                     north: prim_valid, prim_ready, prim_data
        +------------------------------------------------------------+
-       |                                                            |
        |                          lane 0                            |
-     w |                                                            |
+       |                 [W  W]   [W  W]                            |
+     w |                 [W  W]   [W  W]                            |
      e | [S|S]           [W  W]   [W  W]                      [S|S] |
      s | [S|S]           [W  W]   [W  W]                      [S|S] |
-     t |                 [W  W]   [W  W]                            |
+     t | [S|S]            AXI port band                       [S|S] |
        +------------------------------------------------------------+
                     south: axi_*                        east: no pins
 
