@@ -2,10 +2,12 @@
 // four_state_sim.sv: unknown-state check of the netlist after reset
 // =============================================================================
 // Flops and memories start unknown. After both resets the block is
-// configured over APB and runs BATCHES batches of mixed primitives, with an
-// AXI slave that holds AWREADY and WREADY low in some cycles and a done
-// consumer that is always ready. Every control output is sampled in every
-// core cycle from reset release to the end.
+// configured over APB and runs two batches of mixed primitives. A third
+// batch takes two primitives and is abandoned by a core reset while open,
+// and a fourth runs after it, so BATCHES (three) batches end with a done handshake. The AXI slave
+// holds AWREADY and WREADY low in some cycles and is reset with the core;
+// the done consumer is always ready. Every control output is sampled in every
+// core cycle from the release of the first reset to the end.
 
 `timescale 1ns/1ps
 
@@ -15,7 +17,8 @@ module four_state_sim;
   localparam real APB_PERIOD   = 10.0;
   localparam real RESET_START  = 23.0;
   localparam real RESET_LENGTH = 50.0;
-  localparam int  BATCHES      = 2;
+  localparam int  BATCHES      = 3;
+  localparam int  CORE_RESET   = 10;
   localparam int  CYCLE_LIMIT  = 8000;
   localparam int  TAIL_CYCLES  = 200;
 
@@ -317,13 +320,24 @@ module four_state_sim;
     apb_write(SUMMARY_BASE1_HI, 32'h0000_0000);
     apb_write(CTRL, 32'h1);
     traffic_started = 1'b1;
-    for (int batch = 0; batch < BATCHES; batch++)
-      send_batch(batch);
+    send_batch(0);
+    send_batch(1);
+    // Two primitives of a third batch, then a core reset while it is open
+    while (done_count < 2 && !out_of_time)
+      @(negedge core_clk);
+    send_prim(box(0, 0, 15, 15, 32, 1'b0));
+    send_prim(box(16, 8, 31, 23, 33, 1'b0));
+    repeat (20) @(negedge core_clk);
+    core_rst_n = 1'b0;
+    repeat (CORE_RESET) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    send_batch(3);
   end
 
   // AXI slave: AWREADY low in one cycle in five and WREADY in one in three,
   // one OKAY response for each burst whose address and last beat have both
-  // been taken. Done consumer always ready.
+  // been taken, and no response owed after a core reset. Done consumer
+  // always ready. The burst counts are those since the last core reset.
   initial begin
     int cycle;
     cycle = 0;
@@ -331,6 +345,11 @@ module four_state_sim;
     forever begin
       @(negedge core_clk);
       cycle++;
+      if (core_rst_n === 1'b0) begin
+        aw_count    = 0;
+        wlast_count = 0;
+        b_count     = 0;
+      end
       axi_awready = (cycle % 5 != 0);
       axi_wready  = (cycle % 3 != 0);
       axi_bvalid  = (aw_count > b_count) && (wlast_count > b_count);
@@ -380,7 +399,7 @@ module four_state_sim;
         failed++;
       end
     end
-    $display("traffic: %0d primitives taken, %0d bursts, %0d last beats, %0d responses, %0d of %0d batches done",
+    $display("traffic: %0d primitives taken; since the last core reset %0d bursts, %0d last beats, %0d responses; %0d of %0d batches done",
              prims_taken, aw_count, wlast_count, b_count, done_count, BATCHES);
     if (done_count < BATCHES) begin
       $display("INCOMPLETE %0d of %0d batches done in %0d cycles", done_count, BATCHES, checks);
@@ -392,7 +411,7 @@ module four_state_sim;
     end
     failed += stimulus_errors;
     if (failed == 0)
-      $display("four_state_sim: PASS (%0d controls known over %0d cycles after reset and %0d batches, %0d unit gates open in reset)",
+      $display("four_state_sim: PASS (%0d controls known over %0d cycles after reset, %0d batches done and one abandoned by a core reset, %0d unit gates open in reset)",
                CONTROLS, checks, BATCHES, UNIT_GATES);
     else
       $display("four_state_sim: FAIL (%0d unknown controls, closed gates, stimulus errors or missing batches)", failed);
