@@ -47,7 +47,7 @@ foreach path [list $settings_file $floorplan_file $placed_file $chains_file] {
 # ------------------------------------------------------------------------------
 
 set known {
-    threads core_utilization core_aspect place_site core_margin
+    threads core_utilization core_aspect place_site frozen_core_width frozen_core_height core_margin
     pin_layer_horizontal pin_layer_vertical pins_north pins_south pins_west pins_east
     macro_wcb macro_summary macro_wcb_wrapper macro_halo wcb_band channel_wcb channel_summary macro_grid_x macro_grid_y
     tap_cell tap_distance place_density place_timing_driven port_buffer setup_margin
@@ -116,6 +116,10 @@ set core_height [expr {double([$start_core dy]) / $units}]
 set utilization [expr {$start_area / ($core_width * $core_height)}]
 set aspect      [expr {$core_width / $core_height}]
 
+expect {abs($core_width - $setting(frozen_core_width)) < 0.0005
+        && abs($core_height - $setting(frozen_core_height)) < 0.0005} \
+    [format "core %.3f x %.3f um, the frozen outline %.3f x %.3f um" $core_width $core_height \
+         $setting(frozen_core_width) $setting(frozen_core_height)]
 expect {abs($utilization - 0.54) <= 0.01} [format "start utilization %.2f%% (54 +- 1)" [expr {100 * $utilization}]]
 expect {abs($aspect - 1.3) <= 0.02} [format "aspect %.3f (1.3 +- 0.02), core %.3f x %.3f um" $aspect $core_width $core_height]
 
