@@ -61,7 +61,8 @@ passed, and planned that it has not been made yet.
      - Each unit clock gate is forced open while its domain's synchronized
        reset is asserted.
      - Four-state simulation of the synthesized netlist (no control output
-       unknown after reset, every unit gate clocked during reset)
+       unknown after reset and through batches and a core reset, every unit
+       gate clocked during reset)
      - passed
    * - 4
      - The fabric holds an accepted AW with one beat unsent and three B

@@ -64,7 +64,9 @@ the Vanikoro-BIN specification, sections 2 to 7.
 ``apb_pready`` stays 0 during the APB reset and its two-cycle stretch. The
 control outputs (``prim_ready``, the AXI valid and ready outputs,
 ``done_valid``, ``apb_pready`` and ``apb_pslverr``) are known from the first
-edge after reset, and a four-state simulation checks this.
+edge after reset, also with traffic. A four-state simulation of the
+synthesized and final netlists checks this, with every flip-flop and memory
+unknown at time 0, through three batches and a core reset with a batch open.
 
 2 Primitive link
 ================
