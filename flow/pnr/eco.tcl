@@ -175,16 +175,28 @@ proc load_slew_pins {limit_ps} {
     return $pins
 }
 set slew_pins [load_slew_pins [expr {$load_slew_margin * 320}]]
+# Pins and nets go to the database through the timer's own objects, since
+# the database keeps the netlist's escapes in names such as line_data\[255\].
 set slew_nets {}
+set slew_db_nets {}
 foreach pin_name $slew_pins {
     # Output ports carry no slew limit of their own and are not mended here
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq "" || [get_property $pin direction] ne "input"} { continue }
-    dict lappend slew_nets [get_full_name [get_nets -of_objects $pin]] $pin
+    if {$pin eq ""} { continue }
+    if {[llength $pin] != 1 || [get_full_name $pin] ne $pin_name} {
+        puts stderr "Error: $pin_name names [llength $pin] pins"
+        exit 1
+    }
+    if {[get_property $pin direction] ne "input"} { continue }
+    set sta_net [get_nets -of_objects $pin]
+    set net_name [get_full_name $sta_net]
+    dict lappend slew_nets $net_name $pin
+    dict set slew_db_nets $net_name [sta::sta_to_db_net $sta_net]
 }
 set slew_buffers 0
+set slew_index 0
 dict for {net_name loads} $slew_nets {
-    set net [$block findNet $net_name]
+    set net [dict get $slew_db_nets $net_name]
     set driver_xy ""
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver_xy [$iterm getAvgXY] }
@@ -204,8 +216,8 @@ dict for {net_name loads} $slew_nets {
     set sum_y 0
     set load_iterms {}
     foreach load $loads {
-        set iterm [$block findITerm [string map {\\ ""} [get_full_name $load]]]
-        if {$iterm eq "NULL"} {
+        set iterm [sta::sta_to_db_pin $load]
+        if {$iterm eq "" || $iterm eq "NULL"} {
             puts stderr "Error: no pin [get_full_name $load] in the database"
             exit 1
         }
@@ -217,9 +229,18 @@ dict for {net_name loads} $slew_nets {
     set x [expr {round(($driver_x + $sum_x / [llength $loads]) / 2.0)}]
     set y [expr {round(($driver_y + $sum_y / [llength $loads]) / 2.0)}]
     # Built in the database as the tree stage builds its taps (the resizer's
-    # insert_buffer crashed on this routed database)
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $load_slew_buffer] "load_slew_buffer_$slew_buffers"]
-    set new_net [odb::dbNet_create $block "load_slew_net_$slew_buffers"]
+    # insert_buffer crashed on this routed database). The first routed repair
+    # may have made buffers of these names already, so the index skips them.
+    while {[$block findInst "load_slew_buffer_$slew_index"] ne "NULL"
+           || [$block findNet "load_slew_net_$slew_index"] ne "NULL"} {
+        incr slew_index
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $load_slew_buffer] "load_slew_buffer_$slew_index"]
+    set new_net [odb::dbNet_create $block "load_slew_net_$slew_index"]
+    if {$buffer eq "NULL" || $new_net eq "NULL"} {
+        puts stderr "Error: cannot create load_slew_buffer_$slew_index and its net"
+        exit 1
+    }
     foreach iterm $load_iterms {
         $iterm disconnect
         $iterm connect $new_net
