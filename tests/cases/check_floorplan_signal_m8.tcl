@@ -15,6 +15,8 @@ set threads              8
 set core_utilization     0.54
 set core_aspect          1.3
 set place_site           asap7sc7p5t
+set frozen_core_width    189.216
+set frozen_core_height   145.260
 
 # 2.16 um is the least common multiple of the row (0.27), the M2 followpin
 # pitch (0.54) and the M4 track (0.048), so rows, rails and macro pins line up
