@@ -290,7 +290,12 @@ The plan of release 1.1 (hold, skew and area recovery on the signed-off
 design) was reviewed against the requirements and the records of release
 1.0.1, and five faults were shown. Table 5 gives them with their fix and
 covering run, and their status from the sixth full pass (the release 1.1
-candidate, commit 5f14407; its record in runs/).
+candidate, commit 5f14407; its record in runs/). Release 1.1 itself comes
+from the eighth full pass (its record in runs/), which built the same flow
+with the macro taps sized and the far-end slew repair: 63 hold buffers in the
+routed repair and none after the last route, spread 135.5 ps at SS, 29
+links across roots, each with a lockup latch, all passed by the scan shift
+simulation.
 
 .. list-table:: Table 5. Findings of the review of the release 1.1 plan
    :header-rows: 1

@@ -629,8 +629,11 @@ derates) and the worst setup and hold slack of the paths into the group's
 pins, at SS and FF, on the database of the release 1.1 candidate, which was
 built with the earlier taps (``BUFx16f``, write-combining taps one level
 above the leaf feed; ``make hold_census``, the record of the sixth full pass
-in runs/). The record of the seventh full pass gives them for the taps of
-Table 13. Every run reports them again.
+in runs/). For the taps of Table 13 the records of the seventh and eighth
+full passes give the arrivals; on the eighth (release 1.1) the read clocks
+lie at 283.2 to 310.1 ps at SS, the write clocks at 214.0 to 227.4 ps and
+the write-combining clocks at 207.8 to 211.5 ps. Every run reports them
+again.
 
 .. table:: Table 14. Macro clock arrivals and worst slack, release 1.1 (ps)
 
@@ -867,8 +870,8 @@ scripts measure the rest.
 ======================
 
 Table 20 gives the runs made so far and their results. The routed figures
-come from the sixth full pass (release 1.1), a clean clone built with
-``make signoff`` and judged by a whole sign-off run (the record of the sixth
+come from the eighth full pass (release 1.1), a clean clone built with
+``make signoff`` and judged by a whole sign-off run (the record of the eighth
 full pass in runs/).
 
 .. table:: Table 20. Runs and results
@@ -883,24 +886,25 @@ full pass in runs/).
    Sign-off mutants check                        RTL                     29 of 30 and 20 of 20 control mutants caught;
                                                                          the survivor proved equivalent
    Equivalence, gate-level simulation            Final netlist           Passed
-   Four-state simulation                         Synthesized and final   No control output unknown in 400 cycles after
-                                                 netlists                reset, every unit gate clocked in reset
-   Scan shift simulation                         Final database          16 chains through 23 lockup latches, passed
-   Placed timing, func at SS, ideal clocks       Placed database         +32.4 ps setup
-   Clock insertion delay                         Final database,         212.6 to 329.0 ps at SS (none over 350),
-                                                 extracted               227.1 ps at FF at worst
-   Setup, both modes, SS, TT and FF              Final database,         +25.3 ps (func, SS) at worst
+   Four-state simulation                         Synthesized and final   No control output unknown in 1,978 cycles after
+                                                 netlists                reset (three batches done, one abandoned by a
+                                                                         core reset), every unit gate clocked in reset
+   Scan shift simulation                         Final database          16 chains through 29 lockup latches, passed
+   Placed timing, func at SS, ideal clocks       Placed database         +11.6 ps setup
+   Clock insertion delay                         Final database,         171.1 to 310.1 ps at SS (none over 350),
+                                                 extracted               221.5 ps at FF at worst
+   Setup, both modes, SS, TT and FF              Final database,         +26.2 ps (func, SS) at worst
                                                  extracted
-   Hold, func, SS, TT and FF                     Final database,         +1.8 ps (FF) at worst
+   Hold, func, SS, TT and FF                     Final database,         +8.6 ps (FF) at worst
                                                  extracted
-   Hold, shift, SS, TT and FF                    Final database,         +1.8 ps (FF) at worst
+   Hold, shift, SS, TT and FF                    Final database,         +8.6 ps (FF) at worst
                                                  extracted
-   Slew, capacitance, clock slew                 Final database          Passed (clock slew 43.6 ps at TT at worst)
-   Power, sustained workload, TT                 Final database          41.96 mW, of which 19.62 mW in the macros
-   Static IR drop, TT                            Final database          1.31% on VDD, 2.55% on VSS
+   Slew, capacitance, clock slew                 Final database          Passed (clock slew 50.4 ps at TT at worst)
+   Power, sustained workload, TT                 Final database          41.49 mW, of which 19.62 mW in the macros
+   Static IR drop, TT                            Final database          1.31% on VDD, 2.04% on VSS
    Routing rules, DRC, LVS                       Final database, GDS     Passed
-   Idle over workload cell power                 Final database, TT      8.59% (1.919 over 22.328 mW)
-   Vt mix, utilization                           Final database          No SLVT; RVT 74.7%, LVT 25.3% by count; 58.82%
+   Idle over workload cell power                 Final database, TT      8.84% (1.932 over 21.858 mW)
+   Vt mix, utilization                           Final database          No SLVT; RVT 73.1%, LVT 26.9% by count; 58.57%
    ============================================  ======================  ==================================================
 
 After each detailed route, the parasitics are extracted in a session of
@@ -910,9 +914,9 @@ Once a repair has changed anything, it takes up every wire and the router
 routes again on the same global routes; with the unchanged wires kept, the
 router stopped on pins without an access point (DRT-1231). After the last
 route, the route-fix stage runs the router's checker over the whole block and
-routes the signal nets at its markers again (290 nets on the sixth pass).
+routes the signal nets at its markers again (265 nets on the eighth pass).
 Every repair stage times the same hold checks, chain links and scan inputs
-included, with one 10 ps margin; on the sixth pass the hold buffers came
-1,696 from the tree stage, 76 from global route, 187 from the routed repair
-and none from the hold repair after the last route, which swapped one cell's
-Vt for setup. The record of the sixth full pass (runs/) gives the figures.
+included, with one 10 ps margin; on the eighth pass the hold buffers came
+1,374 from the tree stage, 287 from global route, 63 from the routed repair
+and none from the hold repair after the last route. The record of the eighth
+full pass (runs/) gives the figures.

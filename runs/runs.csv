@@ -53,3 +53,5 @@ tree_taps_x4f,"scan-stitched database of full_pass_6; taps BUFx4f, write-combini
 full_pass_7_groute,"LANES=1, 57270 cells, commit 4bfc64e from a clean clone","global route, estimate",-0.0180,-0.143,-0.0086,0,,16139.2,full_pass_7.rst,1503,
 full_pass_7_final,"LANES=1, 57270 cells, commit 4bfc64e from a clean clone","make signoff to its end: SIGNOFF FAIL (electrical 4 pins at SS, rebuilt); power 41.851 mW",0.0157,0.000,0.0063,0,0 (signoff routing),16154.5,full_pass_7.rst,1667,65649
 slew_fix_trial,"copy of full_pass_7 from 13_eco_route with the hold repair of commit 0a5ee84 (by hand, not make)","signoff run --only electrical,slack,power,routing: 4 passed; power 41.855 mW",0.0177,,0.0077,,0 (signoff routing),,full_pass_7.rst,1667,
+full_pass_8_groute,"LANES=1, 56699 cells, RTL 6060b53, flow 1436687 from a clean clone","global route, estimate",0.0033,0.000,-0.0068,0,,16092.4,full_pass_8.rst,1661,
+full_pass_8_final,"LANES=1, 56699 cells, RTL 6060b53, flow d7dc1b2 from a clean clone","make signoff to its end: SIGNOFF FAIL (rebuilt only); with the views committed (259f86d) SIGNOFF PASS; power 41.489 mW",0.0262,0.000,0.0086,0,0 (signoff routing),16098.5,full_pass_8.rst,1724,65194
