@@ -215,3 +215,42 @@ hand (not committed), ``axi_bready`` rose on the third rising edge of
 ``done_valid`` on the second edge after the last B response. Icarus Verilog
 13 does not elaborate the group walker's RTL, so the simulation runs on
 netlists only.
+
+9 Whole sign-off with the committed views
+-----------------------------------------
+
+In the clone at commit 259f86d (the views of this pass), ``make gds
+handoff`` rebuilt nothing (``views/vanikoro_bin.lef: equal`` and the three
+Liberty models equal), and ``signoff run signoff/vanikoro_bin.toml -j 8
+--record`` on the same databases (04:21 to 04:39 UTC) ended::
+
+    SIGNOFF PASS vanikoro_bin: 28 passed; not applicable: lock, frozen, antenna, levels, faults, record
+
+It wrote runs/signoff.csv. The lock is not applicable in the clone, which has
+no locked limits beside it; the release run of section 10 compares them.
+
+10 Release run
+--------------
+
+From the repository, with its locked limits and ``build`` pointing at the
+clone's build, ``signoff run signoff/vanikoro_bin.toml --release -j 8`` on
+the same databases (04:40 to 04:57 UTC) ended::
+
+    SIGNOFF PASS vanikoro_bin: 30 passed; not applicable: frozen, antenna, levels, faults
+
+The lock and the record (runs/signoff.csv against this run's figures) are
+among the 30.
+
+11 Open
+-------
+
+- Hold at FF +8.6 ps on a bank read-address pin; the input-port class of
+  hold buffers has no fix; the worst setup path (+26.2 ps) is the packer's
+  gate-clone enable.
+- The routed repairs route every wire again (two routes of 50 and 56
+  minutes); the router's whole-block check leaves 362 markers (sign-off's
+  routing check finds none).
+- ``scan_out[0]``, ``[10]``, ``[11]`` and ``[13]`` reach 362 to 449 ps of slew
+  at SS on the second route's extraction; no limit applies to output ports.
+- ``make hold_census`` was not run, so this pass's hold buffers are not
+  classed by endpoint and the macro pin groups' slack is not tabled.

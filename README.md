@@ -66,7 +66,10 @@ Release 1.1 is signed off at commit 259f86d. On the eighth full pass's
 databases the whole `signoff run` ended SIGNOFF PASS (28 groups passed;
 lock, frozen, antenna, levels, faults and record not applicable, the lock
 because the clone has no locked limits beside it), and the five target
-scripts passed (runs/full_pass_8.rst, sections 3 and 9). Closed: the RTL
+scripts passed (runs/full_pass_8.rst, sections 3 and 9). `signoff run
+--release` on the same databases, from the repository with its locked
+limits, also ended SIGNOFF PASS (30 passed, the lock and the record among
+them; section 10). Closed: the RTL
 at full size with LANES set by the sizing rule, the self-checking testbench,
 coverage and mutants, the specification, interface, integration and review
 documents, the constraints of both modes, synthesis, the floorplan at the
@@ -142,7 +145,7 @@ rows give the verdict of the whole `signoff run` on the release's databases.
 | 1.0 | bab594b | SIGNOFF OPEN, two pending rows: shift-mode hold of the scan inputs (-21.8 ps at FF) and clock insertion (397.4 ps at SS against 350 ps) | runs/full_pass_3.rst |
 | 1.0.1 | c0eab9f | SIGNOFF PASS, empty pending list; closure only, no function changed; `signoff run --release` also SIGNOFF PASS | runs/full_pass_5.rst, runs/hold_census_1.rst (a clean `make signoff` of c0eab9f) |
 | 1.1 candidate | 5f14407 | SIGNOFF PASS, empty pending list; layout, clock tree and scan order changed, no function changed; `signoff run --release` also SIGNOFF PASS | runs/full_pass_6.rst |
-| 1.1 | 259f86d | SIGNOFF PASS, empty pending list; `stream_lines` reset (no other function change), layout built again at the frozen outline, macro clock taps sized, far-end slew repair@RELRUN@ | runs/full_pass_8.rst |
+| 1.1 | 259f86d | SIGNOFF PASS, empty pending list; `stream_lines` reset (no other function change), layout built again at the frozen outline, macro clock taps sized, far-end slew repair; `signoff run --release` also SIGNOFF PASS (30 passed) | runs/full_pass_8.rst |
 
 A clean clone of commit c0eab9f, built with one `make signoff`, repeated
 1.0.1 figure for figure and ended SIGNOFF PASS (runs/hold_census_1.rst,
@@ -163,9 +166,9 @@ pass gave the candidate 5f14407, which missed the power target):
 | Setup, func SS | +10.1 ps | met in every mode and corner | met: func +26.2 / +222.9 / +293.5 ps, shift +934.7 / +992.2 / +1,023.4 ps at SS / TT / FF |
 | Verdict | SIGNOFF PASS | SIGNOFF PASS, empty pending list, `make targets` pass | met: SIGNOFF PASS, empty pending list, 0 of 5 targets failed (runs/full_pass_8.rst) |
 
-`make test` on clean clones of commits 2f03516, a58f419 and 4bfc64e with an empty HOME passed (11
-steps, 0 failed, 13.5, 14.4 and 11.5 minutes); later commits change the routed
-repair stage and records, which `make test` does not run.
+`make test` (`.ci/run`) on a clean clone of commit 259f86d with an empty
+HOME passed (11 steps, 0 failed, 19 minutes beside the sign-off run); the
+commits after it change only documents and records.
 
 ## Building and testing
 
